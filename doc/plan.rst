@@ -1,0 +1,473 @@
+Lamar-SF plan
+=============
+
+Lamar-SF is the snoop filter and probe controller of one 16-core cluster. It
+keeps an inclusive core-valid directory of every line held in the sixteen
+private 32 KB data caches, answers probes from the other socket, and sends
+each probe only to the cores whose core-valid bit is set. The design is a top
+level, ``lamar_sf``, whose own logic we call the spine, and one directory
+slice, ``lamar_sf_slice``, that is hardened once and placed eight times.
+Everything runs on the core clock ``clk`` (900 MHz, 1111 ps) except the
+register port, which has its own 100 MHz clock ``clk_reg``.
+
+This document is the specification. What is seen at the ports and registers
+is in the interface document (Lamar-SF interface), and the review findings
+and their tests are in the design review table.
+
+The protocol follows the two-level MESI benchmark ("Verification of
+Hierarchical Cache Coherence Protocols for Future Processors", sections "An
+M-CMP Benchmark Protocol" and "Protocol Features"; "Scaling Formal Methods
+Toward Hierarchical Protocols in Shared Memory Processors", section "An
+Example M-CMP Coherence Protocol"): caches are inclusive, non-modified lines
+are dropped silently, and channels keep no order.
+
+Division of work with the cluster-cache bank
+--------------------------------------------
+
+The cluster-cache bank of each slice handles the cores' requests and gives
+them permissions. It tells the slice about every fill, upgrade and modified
+eviction on the update channel, in the order in which it grants them, and it
+may hand a fill to its core once the slice has accepted the update. The slice
+keeps the directory, and it is the only unit that knows which cores may hold
+a line. It sends a multicast probe to the cores that may hold a line when the
+other socket asks for it, or when a line loses its directory entry to a fill
+(a back-invalidation). The bank delivers each multicast probe to the named
+cores and returns one answer for each.
+
+Address mapping
+---------------
+
+A 40-bit line address A maps to slice ``A[2:0] ^ A[13:11] ^ A[16:14]``, set
+``A[10:3]`` and tag ``A[39:11]``. The XOR spreads strided traffic over the
+slices. Because ``A[13:11]`` and ``A[16:14]`` are tag bits, a slice rebuilds a
+victim's full address from its tag, its set and its own ``slice_id``::
+
+   A[39:11] = tag
+   A[10:3]  = set
+   A[2:0]   = slice_id ^ tag[2:0] ^ tag[5:3]
+
+The directory holds 8 slices x 256 sets x 8 ways = 16,384 entries for 8,192
+cached lines (16 cores x 32 KB / 64 B), so it is provisioned at twice the
+cached lines.
+
+Slice
+-----
+
+Entry and SRAM word
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 28:0
+     - tag
+   * - 30:29
+     - state: 0 INVALID, 1 SHARED, 2 OWNED, 3 not used (read as OWNED)
+   * - 46:31
+     - core-valid mask
+   * - 47
+     - not-recently-used bit (1: recently written)
+   * - 54:48
+     - SEC-DED check bits
+
+Word ``set`` of SRAM k (k = 0 to 3) holds way 2k in bits 54:0 and way 2k+1 in
+bits 109:55. Bits 127:110 are written as zero and not read. A lookup reads
+word ``set`` of all four SRAMs, which gives all eight ways (512 bits). A write
+changes one way, so it writes one word of one SRAM. The other way of that
+word comes from the lookup that preceded it. The SRAM has no bit mask, so
+every write carries the whole word.
+
+An all-zero word holds two invalid entries with correct check bits, so the
+reset initialiser writes zeros.
+
+The platform's simulation model of ``fakeram_256x128`` ORs a write into the
+old word and could never clear a bit. Our simulations use a plain-overwrite
+model of the macro with the same pins (``tb/fakeram_256x128.v``).
+
+Check bits
+~~~~~~~~~~
+
+The code is a Hsiao (55,48) SEC-DED code. Each data bit has a 7-bit column:
+data bits 0 to 34 take the 35 values of weight 3 in increasing numerical
+order, and data bits 35 to 47 take the first 13 values of weight 5 in
+increasing order. Check bit i is the XOR of the data bits whose column has
+bit i set, and its own column is the value with only bit i set.
+
+The syndrome is the stored check bits XOR the check bits recomputed from the
+stored data. A zero syndrome is a clean entry. A syndrome equal to a column
+is a single-bit error in that bit, which is inverted. Any other syndrome is
+uncorrectable: the entry is marked bad.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0 issue
+     - Pick one operation. Drive its set to the four SRAMs, or skip the read
+       when its set equals that of the operation in S1.
+   * - S1 read
+     - SRAM data (218 ps typical) into eight syndrome trees and eight
+       correctors. The stage register holds eight corrected 55-bit entries
+       with a single-error and a bad flag each.
+   * - S2 match
+     - Bypass from S3, the write buffer and the last two drains. Compare
+       eight tags, pick the hit way or the victim, match the line against the
+       pending-transaction table and the replay queue.
+   * - S3 act
+     - Decide the outcome, build the new word and its check bits, post it to
+       the write buffer, queue a socket response, allocate a table entry,
+       push to the replay queue or retire an entry.
+
+The plan first put correction in S2. Syndrome and correction together take
+about a third of the period after the SRAM's access time, so they fit in S1
+without a cycle of latency, and S2 is left with the bypass and the compare.
+
+The datapath is split into two halves, one for each facing pair of SRAMs.
+Half 0 has SRAMs 0 and 1 (ways 0 to 3), half 1 has SRAMs 2 and 3 (ways 4 to
+7). Each half has its own correction, bypass, compare, write buffer and word
+build for its four ways. Only the operation, the hit and victim summaries and
+the chosen entry cross between the halves.
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Source
+     - Issues when
+   * - initialiser
+     - reset
+     - after every reset, alone, until all 256 sets are written as zeros
+   * - completion
+     - a table entry whose last core answer has arrived
+     - a response-queue slot is free, if it sends a socket response
+   * - replay
+     - the oldest ready replay-queue entry
+     - a response-queue slot is free, if it is a socket probe
+   * - update
+     - head of the update queue
+     - free replay slots outnumber new operations in flight
+   * - socket probe
+     - head of the probe queue
+     - free replay slots outnumber new operations in flight, a
+       response-queue slot is free, and no update of its line waits in the
+       update queue
+
+S0 takes the first operation in this list that can issue. Between an update
+and a probe that both can issue, it alternates, so a stream of one kind never
+holds the other back by more than one operation.
+
+A new operation is an update or a socket probe issued from its queue. It may
+need a replay-queue slot at S3, and operations between S0 and S3 cannot stop,
+so S0 counts the new operations in S1, S2 and S3 and issues another only
+while the free slots outnumber them. A replay keeps its slot until it
+succeeds, and a completion never enters the queue, so neither is held by
+this rule. This is what lets the table drain when the replay queue is full.
+
+A socket probe, and a completion that will send a socket response, reserve
+a slot of the slice's response queue at S0. S3 uses the reservation for the
+response, or releases it when the operation produces none or goes to the
+replay queue. Responses in S3 can therefore never find the queue full.
+
+An update accepted by the slice is the ordering point for its line against
+socket probes. The probe at the head of the probe queue does not issue while
+an update of the same line waits in the update queue. Once the update has
+issued, the pipeline keeps the order.
+
+Write buffer
+~~~~~~~~~~~~
+
+Every update is a read-modify-write, and a lookup reads all four SRAMs, so a
+write can only use a cycle in which its SRAM is not read. Writes are posted
+into a write buffer of two words for each SRAM. A post to a set already in
+the buffer replaces that word. In every cycle in which S0 reads nothing, each
+SRAM drains one word. S0 reads nothing when it issues no operation, and when
+its operation's set equals that of the operation in S1, whose words it takes
+instead of reading.
+
+The only stall for the buffer is at S0, in the cycle of the post. If the
+operation in S3 posts to SRAM k and buffer k is full with no word of the same
+set, S0 issues no operation that reads. The drain in that cycle makes room.
+No count of writes in flight is kept, so a stream of updates to one set runs
+at one per cycle, and every other operation stalls only for a full buffer.
+
+A single-bit error found by an operation that read the SRAM is counted. Its
+corrected word is posted as a scrub only when the operation writes nothing
+else to that SRAM and that SRAM's buffer is empty. A word with a bad entry
+keeps the entry's raw bits on every write, and the buffer carries each
+entry's bad flag beside it, so a bypassed word is still known to be bad.
+
+Bypass
+~~~~~~
+
+For each SRAM word of its set, S2 takes the newest of:
+
+1. the word that S3 posts in this cycle,
+2. the word of that set in the write buffer,
+3. the word drained in the previous cycle,
+4. the word drained two cycles ago,
+5. the stage data from S1.
+
+A word drained after the SRAM was read is in neither the SRAM data nor the
+buffer, which is why the two drains are kept. An operation that skipped its
+read takes, as its S1 data, the words that the operation ahead of it used in
+S2 after bypass, so a chain of same-set operations always starts from
+current data.
+
+Pending-transaction table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table has ``PTT_ENTRIES`` entries (12 to 24; the choice is below). An
+entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - line address
+     - 40
+   * - kind: SHR or INV socket probe, BINV back-invalidation
+     - 2
+   * - broadcast
+     - 1
+   * - socket probe ID
+     - 10
+   * - cores still to answer
+     - 16
+   * - cores that kept a shared copy
+     - 16
+   * - any CLEAN answer, any DIRTY answer
+     - 2
+   * - multicast sent, completion issued
+     - 2
+
+S2 matches each operation's line against the table as it will be after S3
+acts: an entry that S3 allocates in that cycle counts, and one that S3
+retires does not. A completion skips its own entry. S2 also matches the line
+against the replay queue, including the entry that S3 pushes in that cycle,
+so operations on one line leave the queue in the order in which they
+arrived. A replay is matched only against older replay entries.
+
+Allocation and retirement both happen at S3 only. A socket probe that needs a
+multicast, and a fill that needs a victim's back-invalidation, take the
+lowest free entry. Without a free entry they go to the replay queue.
+
+The multicast issuer sends one probe per cycle for the lowest entry whose
+multicast is not sent, while it holds a probe credit. The mask is the entry's
+core-valid mask, or all sixteen cores for a broadcast.
+
+Core answers enter a four-entry response queue and are merged one per cycle
+into their entry. When no core is left to answer, the entry asks for a
+completion.
+
+Replay queue
+~~~~~~~~~~~~
+
+The replay queue has eight entries, kept in arrival order. An entry holds the
+operation (kind, line, core or probe ID) and whether it waits for a line or
+for a free table entry. An entry is ready when no table entry holds its line,
+no older replay entry holds its line, and, if it waits for a table entry,
+one is free. The queue reads this condition every cycle, so no event can be
+missed. The oldest ready entry is the replay candidate. It keeps its slot
+while in flight. If S2 finds it must wait again, it returns to its slot,
+still in its place in the order.
+
+Victim choice and NRU
+~~~~~~~~~~~~~~~~~~~~~
+
+A fill of a line that is not tracked takes, among the ways that are not bad,
+the lowest invalid way, else the first way with a clear NRU bit counted from
+the slice's rotating pointer, else the way at the pointer. The pointer
+advances by one after every fill that replaces a valid entry. Each write sets
+the NRU bit of the written entry and clears that of its word mate (unless
+the mate is bad), so NRU is only changed in the word being written.
+
+A victim that holds a valid line gets a BINV table entry with its rebuilt
+address and its mask, and the fill is written into its way in the same
+cycle. A fill into a set whose ways are all bad is not recorded.
+
+S3 outcomes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Case
+     - Action
+   * - any but completion
+     - line pending in the table or the replay queue
+     - to the replay queue (waits for the line)
+   * - socket probe
+     - miss, set has no bad way
+     - response MISS
+   * - socket probe
+     - SHR hit on a SHARED entry, set has no bad way
+     - response CLEAN, kept = 1
+   * - socket probe
+     - any other hit, or a set with a bad way
+     - allocate an SHR or INV entry, mask as above; without a free entry to
+       the replay queue (waits for an entry)
+   * - FILL_S, FILL_E, UPGRADE
+     - hit
+     - write the entry: mask gains the core; OWNED for FILL_E and UPGRADE
+   * - FILL_S, FILL_E, UPGRADE
+     - miss, victim invalid
+     - write the new entry in the victim way
+   * - FILL_S, FILL_E, UPGRADE
+     - miss, victim valid
+     - allocate a BINV entry and write the new entry; without a free entry
+       to the replay queue (waits for an entry)
+   * - EVICT
+     - hit
+     - mask loses the core; an empty mask writes the entry INVALID
+   * - EVICT
+     - miss
+     - nothing
+   * - completion of SHR
+     - hit
+     - mask becomes the kept cores, state SHARED, or INVALID if none kept;
+       response from the merged answers; retire
+   * - completion of INV
+     - hit
+     - entry INVALID; response; retire
+   * - completion of SHR or INV
+     - miss
+     - response; retire
+   * - completion of BINV
+     -
+     - retire
+
+Reset
+-----
+
+``rst_n`` enters one synchroniser in the spine, whose output asserts at once
+and releases two edges after ``rst_n`` does. It resets the spine and is
+pipelined to each slice through its row station as ``spn_rst_n``. Every flop
+but the synchronisers has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Every ready, valid and credit output of the top is gated
+by the synchroniser's output, so it falls in the cycle that ``rst_n``
+asserts. In test mode the synchronisers are bypassed.
+
+After its reset a slice writes all 256 sets as zeros (256 cycles), then
+raises ``clu_upd_ready``, grants its four response credits to the bank and
+its probe-input credits to the spine. Every credit sender restarts at zero.
+The spine raises ``sock_prb_ready`` once every slice has granted its
+probe-input credits. The bank grants its probe credits only after it has
+seen ``clu_upd_ready`` high.
+
+``rst_reg_n`` resets the register port in the ``clk_reg`` domain, and,
+through a synchroniser into ``clk``, the core-side half of its handshake.
+``rst_n`` alone resets only the register engine. The handshake then still
+holds the request, so an access still requested after ``rst_n`` is carried
+out once more.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - Socket ingress
+     - Port registers, the slice hash, and a queue of four probes for each
+       slice behind it, with a registered ready
+   * - Probe dispatch
+     - One credit counter and one dispatch register for each slice. Each
+       slice's queue is sent straight to its row station, so a busy slice
+       holds back only the probes of its own queue.
+   * - Row stations
+     - One register stage for each partition row, beside the two slices of
+       that row, in both directions: probes, responses, credits, register
+       accesses and the slice reset
+   * - Response arbiter
+     - A queue of six responses for each slice, round-robin over the eight
+       slices into a four-entry socket response queue and its port register
+   * - Register port
+     - Four-phase handshake in the ``clk_reg`` domain, synchronised into
+       ``clk``, and a register engine that serves the spine registers and
+       forwards the rest to the slices
+   * - Reset
+     - One synchroniser for each clock domain, and the core reset pipelined
+       to each slice through its row station
+
+Row station r serves slices 2r (west) and 2r+1 (east). Rows are numbered
+from the north, so row 0 is next to the socket port.
+
+Spine to slice channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Ports at the slice
+     - Flow control
+   * - probe
+     - ``spn_prb_valid``, ``spn_prb_data[63:0]``, ``spn_prb_credit``
+     - six credits, one for each entry of the slice's probe queue, granted by
+       the slice after its initialisation, then one for each probe it issues
+   * - response
+     - ``spn_rsp_valid``, ``spn_rsp_data[23:0]``, ``spn_rsp_credit``
+     - six credits, one for each entry of the spine's response queue of that
+       slice, granted by the spine after its reset
+   * - register access
+     - ``spn_reg_valid``, ``spn_reg_write``, ``spn_reg_addr[3:0]``,
+       ``spn_reg_wdata[31:0]``, ``spn_reg_done``, ``spn_reg_rdata[31:0]``
+     - one access at a time; ``spn_reg_valid`` is a one-cycle pulse and
+       ``spn_reg_done`` a one-cycle pulse with the read data
+   * - reset
+     - ``spn_rst_n``
+     - synchronous to ``clk``, low while the spine is in reset
+
+With six credits, a probe dispatched at edge 1 returns its credit at edge 6,
+so one slice alone can take a probe every cycle.
+
+Socket ingress
+~~~~~~~~~~~~~~
+
+The port register takes a probe on every edge at which ``sock_prb_valid`` and
+``sock_prb_ready`` are high. ``sock_prb_ready`` is a register. It is high
+when every slice's queue has room for two more probes, counting the probe in
+the port register, because the slice of the next probe is not known until it
+has arrived. With queues of four, one probe per cycle is taken as long as the
+slices take them.
+
+Miss latency
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where the probe is
+   * - 0
+     - socket port register
+   * - 1
+     - ingress queue bypass and hash, dispatch register
+   * - 2
+     - row station of the slice's row, driven straight from the dispatch
+       register
+   * - 3
+     - slice probe queue
+   * - 4 to 7
+     - S0 to S3, miss response in the slice response register at 7
+   * - 8
+     - row station, return direction
+   * - 9
+     - response arbiter
+   * - 10
+     - socket response port register, sampled by the link at 11
+
+That is 11 cycles against the specification's limit of 14, so three stages
+are spare for whatever the placed design needs.
