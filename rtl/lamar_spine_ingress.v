@@ -1,0 +1,94 @@
+// Socket ingress: the probe port register, the slice hash and a queue of four
+// probes per slice. A probe whose queue is empty goes straight to dispatch in
+// the cycle after it is accepted. The ready is registered, so it is raised
+// only while every queue has room for the probe in the port register and one
+// more, whose slice is not known yet.
+module lamar_spine_ingress (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         sock_prb_valid,
+    output wire         sock_prb_ready,
+    input  wire [50:0]  sock_prb_data,
+
+    input  wire         all_granted,
+    output wire         probe_accepted,
+
+    output wire [7:0]   candidate_valid,
+    output wire [407:0] candidate_data,
+    input  wire [7:0]   dispatch_take
+);
+
+    reg        ready;
+    reg        port_valid;
+    reg [50:0] port_data;
+
+    // Port register
+    assign probe_accepted = sock_prb_valid && ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= probe_accepted;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_data <= 51'd0;
+        end else if (probe_accepted) begin
+            port_data <= sock_prb_data;
+        end
+    end
+
+    // Slice hash
+    wire [2:0] port_slice = port_data[2:0] ^ port_data[13:11] ^ port_data[16:14];
+
+    // Per-slice queues
+    wire [7:0] has_room;
+
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : gen_queue
+            localparam [2:0] SLICE = n;
+
+            wire [2:0]  count;
+            wire [50:0] head;
+            wire        empty     = (count == 3'd0);
+            wire        port_here = port_valid && (port_slice == SLICE);
+            wire        bypass    = empty && dispatch_take[n];
+
+            lamar_spine_fifo #(
+                .WIDTH      (51),
+                .DEPTH      (4),
+                .INDEX_BITS (2),
+                .COUNT_BITS (3)
+            ) u_queue (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .push      (port_here && !bypass),
+                .push_data (port_data),
+                .pop       (dispatch_take[n] && !empty),
+                .head      (head),
+                .count     (count)
+            );
+
+            assign candidate_valid[n]         = !empty || port_here;
+            assign candidate_data[n*51 +: 51] = empty ? port_data : head;
+            assign has_room[n]                = ({1'b0, count} + {3'd0, port_here}) <= 4'd2;
+        end
+    endgenerate
+
+    // Registered ready
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= all_granted && (&has_room);
+        end
+    end
+
+    assign sock_prb_ready = ready && rst_n;
+
+endmodule
