@@ -37,17 +37,24 @@ module lamar_sf_slice #(
 
     // Strap and test
     input  wire [2:0]  slice_id,
-    /* verilator lint_off UNUSEDSIGNAL */
-    // The slice needs no test mode of its own, and scan chains are stitched
-    // after synthesis, so these inputs have no load in RTL
     input  wire        test_mode,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Scan chains are stitched after synthesis, so these have no load in RTL
     input  wire [5:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        scan_en,
     output wire [5:0]  scan_out
 );
 
-    wire rst_n = spn_rst_n;
+    // Reset retimed at the boundary, so its fan-out to every flop gets a
+    // whole cycle. Test mode takes it straight from the pin.
+    reg spn_rst_n_q;
+
+    always @(posedge clk) begin
+        spn_rst_n_q <= spn_rst_n;
+    end
+
+    wire rst_n = test_mode ? spn_rst_n : spn_rst_n_q;
 
     assign scan_out = 6'd0;
 

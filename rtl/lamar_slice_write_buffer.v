@@ -1,4 +1,4 @@
-// Two-word write buffer of one directory SRAM, with its last two drains
+// Two-word write buffer of one directory SRAM, with its last drain
 module lamar_slice_write_buffer (
     input  wire         clk,
     input  wire         rst_n,
@@ -45,10 +45,6 @@ module lamar_slice_write_buffer (
     reg  [7:0]   drain1_set;
     reg  [109:0] drain1_word;
     reg  [1:0]   drain1_bad;
-    reg          drain2_valid;
-    reg  [7:0]   drain2_set;
-    reg  [109:0] drain2_word;
-    reg  [1:0]   drain2_bad;
 
     // Drain choice
     wire drain      = drain_enable && (slot_valid != 2'b00);
@@ -138,9 +134,8 @@ module lamar_slice_write_buffer (
     assign sram_set   = slot_set[drain_slot];
     assign sram_word  = slot_inject[drain_slot] ? (slot_word[drain_slot] ^ inject_word) : slot_word[drain_slot];
 
-    // Last two drains
+    // Last drain
     wire drain1_clk;
-    wire drain2_clk;
 
     lamar_clock_gate u_drain1_gate (
         .clk         (clk),
@@ -149,20 +144,11 @@ module lamar_slice_write_buffer (
         .gated_clk   (drain1_clk)
     );
 
-    lamar_clock_gate u_drain2_gate (
-        .clk         (clk),
-        .enable      (drain1_valid || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (drain2_clk)
-    );
-
     always @(posedge clk) begin
         if (!rst_n) begin
             drain1_valid <= 1'b0;
-            drain2_valid <= 1'b0;
         end else begin
             drain1_valid <= drain;
-            drain2_valid <= drain1_valid;
         end
     end
 
@@ -178,34 +164,20 @@ module lamar_slice_write_buffer (
         end
     end
 
-    always @(posedge drain2_clk) begin
-        if (!rst_n) begin
-            drain2_set  <= 8'd0;
-            drain2_word <= 110'd0;
-            drain2_bad  <= 2'b00;
-        end else begin
-            drain2_set  <= drain1_set;
-            drain2_word <= drain1_word;
-            drain2_bad  <= drain1_bad;
-        end
-    end
-
-    // Bypass: buffer, then the previous drain, then the one before
+    // Bypass: buffer, then the previous drain. S0 drives the SRAM address
+    // directly, so a drain can only slip past a read in the cycle after it.
     wire [1:0] slot_hit;
     assign slot_hit[0] = slot_valid[0] && (slot_set[0] == lookup_set);
     assign slot_hit[1] = slot_valid[1] && (slot_set[1] == lookup_set);
 
     wire drain1_hit = drain1_valid && (drain1_set == lookup_set);
-    wire drain2_hit = drain2_valid && (drain2_set == lookup_set);
 
-    assign stored_hit  = (slot_hit != 2'b00) || drain1_hit || drain2_hit;
+    assign stored_hit  = (slot_hit != 2'b00) || drain1_hit;
     assign stored_word = slot_hit[0] ? slot_word[0] :
                          slot_hit[1] ? slot_word[1] :
-                         drain1_hit  ? drain1_word :
-                         drain2_word;
+                         drain1_word;
     assign stored_bad  = slot_hit[0] ? slot_bad[0] :
                          slot_hit[1] ? slot_bad[1] :
-                         drain1_hit  ? drain1_bad :
-                         drain2_bad;
+                         drain1_bad;
 
 endmodule

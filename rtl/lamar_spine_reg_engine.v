@@ -35,8 +35,9 @@ module lamar_spine_reg_engine (
     reg [31:0] responses_out;
 
     // The access words come from clk_reg registers, which hold still while
-    // access_request is high, so they are read only under start.
-    wire start       = access_request && !access_finished && !waiting;
+    // access_request is high, so they are read only under start. Nothing
+    // starts while rst_n holds the engine, so an access waits out the reset.
+    wire start       = rst_n && access_request && !access_finished && !waiting;
     wire slice_space = access_addr[7];
     wire slice_done  = waiting && (slice_reg_done != 8'd0);
 
