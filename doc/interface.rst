@@ -307,10 +307,10 @@ the mask becomes the cores that answered with kept = 1, the state becomes
 SHARED, and an empty mask frees the entry. Each socket probe ID gets exactly
 one response.
 
-A fill of a line that is not tracked into a set whose eight ways are all
-valid replaces a victim: an invalid way first, then a way whose
-not-recently-used bit is clear, then the way at the set's rotating pointer.
-An uncorrectable way is never chosen. The victim's line stops being tracked
+A fill of a line that is not tracked takes an invalid way of its set if
+there is one. In a set whose eight ways are all valid it replaces a victim: a
+way whose not-recently-used bit is clear, else the way at the slice's
+rotating pointer. An uncorrectable way is never chosen. The victim's line stops being tracked
 at once, and a BINV multicast probe goes to its mask. Until every core in
 that mask has answered, probes and updates of the victim's line wait. If all
 eight ways of a set are uncorrectable, a fill into it is not recorded;
@@ -490,7 +490,9 @@ Slice registers (``reg_addr[3:0]``):
      - bits 5:0 and 11:6: two bit positions of a stored entry (0 to 54);
        bit 12 and bit 13: invert the first and second position; bit 14: armed.
        The next entry written into the directory while armed is stored with
-       the named bits inverted, and bit 14 then clears.
+       the named bits inverted, and bit 14 then clears. The bits are inverted
+       as the word leaves the write buffer for the SRAM, so a second write of
+       the same word before that cancels the injection.
    * - 0x4
      - PROBES_DONE
      - RO

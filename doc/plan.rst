@@ -116,7 +116,7 @@ Pipeline
        correctors. The stage register holds eight corrected 55-bit entries
        with a single-error and a bad flag each.
    * - S2 match
-     - Bypass from S3, the write buffer and the last two drains. Compare
+     - Bypass from S3, the write buffer and the last drain. Compare
        eight tags, pick the hit way or the victim, match the line against the
        pending-transaction table and the replay queue.
    * - S3 act
@@ -213,11 +213,13 @@ For each SRAM word of its set, S2 takes the newest of:
 1. the word that S3 posts in this cycle,
 2. the word of that set in the write buffer,
 3. the word drained in the previous cycle,
-4. the word drained two cycles ago,
-5. the stage data from S1.
+4. the stage data from S1.
 
 A word drained after the SRAM was read is in neither the SRAM data nor the
-buffer, which is why the two drains are kept. An operation that skipped its
+buffer, which is why the last drain is kept. S0 drives the SRAM address
+directly and a drain never shares a cycle with a read, so only the drain of
+the cycle in which the operation is in S1 can slip past it. The first plan
+kept two drains, for a read one cycle later than ours. An operation that skipped its
 read takes, as its S1 data, the words that the operation ahead of it used in
 S2 after bypass, so a chain of same-set operations always starts from
 current data.
@@ -274,10 +276,12 @@ Replay queue
 
 The replay queue has eight entries, kept in arrival order. An entry holds the
 operation (kind, line, core or probe ID) and whether it waits for a line or
-for a free table entry. An entry is ready when no table entry holds its line,
-no older replay entry holds its line, and, if it waits for a table entry,
-one is free. The queue reads this condition every cycle, so no event can be
-missed. The oldest ready entry is the replay candidate. It keeps its slot
+for a free table entry. When it is pushed, it records which table entries and
+which older replay entries hold its line. It is ready when all of those are
+gone and, if it waits for a table entry, one is free. The queue reads this
+condition every cycle, so no event can be missed. No older operation can
+take its line after the push, because younger operations of the line match
+it and queue behind it. The oldest ready entry is the replay candidate. It keeps its slot
 while in flight. If S2 finds it must wait again, it returns to its slot,
 still in its place in the order.
 
@@ -285,8 +289,11 @@ Victim choice and NRU
 ~~~~~~~~~~~~~~~~~~~~~
 
 A fill of a line that is not tracked takes, among the ways that are not bad,
-the lowest invalid way, else the first way with a clear NRU bit counted from
-the slice's rotating pointer, else the way at the pointer. The pointer
+the lowest invalid way in an SRAM whose write buffer has room, else the
+lowest invalid way, else the first way with a clear NRU bit counted from the
+slice's rotating pointer, else the way at the pointer. The buffer term keeps
+fills into empty sets from all writing SRAM 0, which would hold a stream of
+them to one update in two cycles. The pointer
 advances by one after every fill that replaces a valid entry. Each write sets
 the NRU bit of the written entry and clears that of its word mate (unless
 the mate is bad), so NRU is only changed in the word being written.
@@ -352,7 +359,9 @@ Reset
 
 ``rst_n`` enters one synchroniser in the spine, whose output asserts at once
 and releases two edges after ``rst_n`` does. It resets the spine and is
-pipelined to each slice through its row station as ``spn_rst_n``. Every flop
+pipelined to each slice through its row station as ``spn_rst_n``. The slice
+registers ``spn_rst_n`` once more before it fans out, so the fan-out to
+every flop has a whole cycle. Every flop
 but the synchronisers has a synchronous reset, because no ASAP7 scan flop has
 an asynchronous one. Every ready, valid and credit output of the top is gated
 by the synchroniser's output, so it falls in the cycle that ``rst_n``
@@ -430,8 +439,13 @@ Spine to slice channels
      - ``spn_rst_n``
      - synchronous to ``clk``, low while the spine is in reset
 
-With six credits, a probe dispatched at edge 1 returns its credit at edge 6,
-so one slice alone can take a probe every cycle.
+The slice returns a probe credit in the cycle in which the probe leaves its
+probe queue for S0, from a register loaded at edge 4, and the row station
+passes it on at edge 5. With six credits, a probe dispatched at edge 1
+returns its credit to the spine at edge 6, so one slice alone can take a
+probe every cycle. The spine returns a response credit from a register
+loaded at the edge at which the arbiter takes the response, so it is back at
+the slice three edges after the slice spent it.
 
 Socket ingress
 ~~~~~~~~~~~~~~

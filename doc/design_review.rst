@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+statement of work and the plan, and who worked concrete cases through it. A
+second reading of the plan later added cases R1 to R6. Each row gives the
+failing case, its severity, the fix now in the specification (or the reason
+for none), and the test or run that shows it. A row whose test has not run yet
+says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A fill posts its word at the end of cycle 3, a probe of the same line
+       reads the SRAM at the end of cycle 3, the word drains in idle cycle 4,
+       and the probe's S2 in cycle 5 sees neither the buffer nor the new data.
+       The probe misses a line that a core holds.
+     - serious
+     - S2 also bypasses from the words drained in the last two cycles.
+     - pending
+   * - 2
+     - The pending match sees only the table. A fill in S2 misses the entry
+       that a probe of the same line allocates in S3 in that cycle, operations
+       issued while an entry retires overtake older replayed ones, and a
+       completion matches its own entry.
+     - serious
+     - S2 matches the table's next state and the replay queue, one line's
+       operations leave the queue in arrival order, readiness is a condition
+       read every cycle, and a completion skips its own entry.
+     - pending
+   * - 3
+     - An evict waits in the replay queue behind a pending probe, a younger
+       fill by the same core issues while the probe retires and sets the
+       core's bit, and the older evict then clears it.
+     - serious
+     - The replay-queue match of finding 2 keeps one line's order.
+     - pending
+   * - 4
+     - Room in the replay queue and the write buffer is checked only at S0,
+       but three operations between S0 and S3 cannot stop, and one operation
+       can post a write and a scrub. Operations are lost and a socket probe is
+       never answered.
+     - serious
+     - New operations issue only while free replay slots outnumber new
+       operations in flight. The write buffer is checked at the cycle of the
+       post (R6), and a scrub is posted only into an empty buffer.
+     - pending
+   * - 5
+     - Updates to one set at one per cycle fill a four-word buffer that
+       drains only in idle cycles, so they settle at one per two cycles. For
+       different sets each update needs five SRAM accesses against four per
+       cycle.
+     - serious
+     - The read is skipped when the set equals that of the operation ahead,
+       and every SRAM drains in every cycle without a read. Different-set
+       update streams settle near four in five, a limit of four single-port
+       SRAMs that the specification states and the README lists as not met.
+     - pending
+   * - 6
+     - With one ingress FIFO, a slice whose table and replay queue are full
+       stops the probe at the head, and probes for the other seven slices
+       wait behind it.
+     - moderate
+     - One queue for each slice behind the hash, each with its own credits.
+     - pending
+   * - 7
+     - A double-bit error loses the entry's address. Probing all cores with
+       the lookup's address and clearing the way drops a line that another
+       core holds modified.
+     - serious
+     - The way is marked bad and kept, never chosen as a victim or
+       re-encoded, its raw bits are copied on writes to its word mate, every
+       probe of the set goes to all cores, and the set and way are logged.
+     - pending
+   * - 8
+     - ``rst_n`` asserted with probes and credits outstanding: counters
+       restart full and then receive old credits, a stale core answer lands in
+       a new entry with the same index, and ready stays high while the reset
+       travels.
+     - serious
+     - ``rst_n`` is shared with the banks, credit senders restart at zero,
+       receivers grant after reset and initialisation, every ready, valid and
+       credit output is gated by the asynchronously asserted reset, and
+       ``sock_prb_ready`` waits for every slice's credits.
+     - pending
+   * - 9
+     - ``rst_n`` arrives while the core side holds the acknowledge of a
+       register read, and the read returns zero with no error.
+     - moderate
+     - The core-side handshake flops are reset by ``rst_reg_n`` through a
+       synchroniser, ``rst_n`` resets only the register engine, and an access
+       still requested afterwards is carried out again.
+     - pending
+   * - 10
+     - The platform's SRAM model ORs each write into the old word, so
+       initialisation leaves unknown bits and no evict can clear a bit.
+     - moderate
+     - Our simulations use a plain-overwrite model with the same pins.
+     - pending
+   * - 11
+     - Joining the way select of the two channels needs about 600 wires
+       across the 17 um strip above the SRAMs, with a long detour on the S2
+       path, because nothing runs east to west over a macro.
+     - serious
+     - Each channel holds a complete half datapath, and only summaries cross
+       above SRAMs 1 and 2.
+     - pending
+   * - 12
+     - Socket port registers placed early against the rest of the top sit
+       about 140 ps from the mean arrival, against the 55 ps that sign-off
+       allows.
+     - serious
+     - The whole top is balanced to one target of about 300 ps at SS, and the
+       slice's own tree gets at most 150 ps.
+     - pending
+   * - 13
+     - With 45% outside the slice for its ``clu_`` ports, the top keeps 56 ps
+       for its port buffer, margin wire and clock offset.
+     - moderate
+     - 65% outside for the ``clu_`` ports, set again from flat timing.
+     - pending
+   * - 14
+     - The IR split of 1% and 2% holds at the top only if the logic stays
+       under about 100 mW, and the plan did not derive the die's power.
+     - moderate
+     - The specification derives the die's power from the first workload run,
+       and the slice is fed at the top's via-stack sites.
+     - pending
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Every table entry is outstanding and the replay queue holds fills that
+       wait for an entry. With one slot free and nothing in flight, S0 issues
+       one more fill, which also waits. The free-slot rule then stops every
+       operation, completions included, so no entry retires and the slice
+       hangs.
+     - serious
+     - The free-slot rule applies only to new probes and updates. A replay
+       keeps its slot until it succeeds, and a completion never enters the
+       queue and skips the queue match.
+     - pending
+   * - R2
+     - A fill is accepted and handed to its core, but waits at S0 behind
+       socket probes. A later socket probe of the same line issues first, finds
+       nothing, and answers MISS while the core holds the line.
+     - serious
+     - Acceptance of an update is the ordering point. A probe does not issue
+       while an update of its line waits in the update queue.
+     - pending
+   * - R3
+     - The bank leaves reset before the slice and grants its probe credits at
+       once. The slice's counter, still held in reset, loses them, and the
+       first probe that hits is never answered.
+     - serious
+     - The bank grants its first probe credit only after it has seen
+       ``clu_upd_ready`` high, which the slice raises only after
+       initialisation.
+     - pending
+   * - R4
+     - With ``sock_rsp_ready`` held low, the spine's queue fills and the slice
+       runs out of response credits, but S0 keeps issuing probes. Several
+       misses reach S3 in a row and a response is overwritten.
+     - serious
+     - A response queue in the slice, with a slot reserved at S0 by every
+       operation that may respond.
+     - pending
+   * - R5
+     - A stream of missing probes reads every cycle, so the write buffer never
+       drains, and a waiting completion or update is held for as long as the
+       stream lasts.
+     - serious
+     - The buffer stall happens only at the cycle of the post and always gives
+       a drain cycle. S0 alternates between updates and probes.
+     - pending
+   * - R6
+     - With room counted for every write in flight, two same-set updates fill
+       both buffer slots and S0 stops, which gives at most two updates in four
+       cycles.
+     - serious
+     - No count of writes in flight. S0 stops a read only in the cycle in
+       which S3 posts into a full buffer.
+     - pending
