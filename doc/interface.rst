@@ -310,7 +310,8 @@ one response.
 A fill of a line that is not tracked takes an invalid way of its set if
 there is one. In a set whose eight ways are all valid it replaces a victim: a
 way whose not-recently-used bit is clear, else the way at the slice's
-rotating pointer. An uncorrectable way is never chosen. The victim's line stops being tracked
+rotating pointer, which resets to way 0. An uncorrectable way is never chosen.
+A line with a probe outstanding may be chosen. The victim's line stops being tracked
 at once, and a BINV multicast probe goes to its mask. Until every core in
 that mask has answered, probes and updates of the victim's line wait. If all
 eight ways of a set are uncorrectable, a fill into it is not recorded;
@@ -391,7 +392,8 @@ are taken.
 A slice takes one operation per cycle for socket probes, for completions and
 for any stream of updates to one set. A stream of updates to different sets
 settles near four in five cycles, because each needs five accesses of four
-single-port SRAMs.
+single-port SRAMs. While both wait, updates and socket probes take turns, so
+a stream of one never holds the other back by more than one operation.
 
 Reset
 -----
@@ -421,8 +423,9 @@ Registers
 Register addresses are word addresses on ``reg_addr``. Addresses 0x00 to
 0x7F belong to the spine. Addresses 0x80 to 0xFF belong to the slices, with
 ``reg_addr[6:4]`` the slice and ``reg_addr[3:0]`` its register. A read of an
-unlisted address returns zero, and a write to it has no effect. Every access
-is acknowledged.
+unlisted address returns zero, and a write to it has no effect. Bits that no
+field names read as zero. Every access is acknowledged. Every register is
+reset by ``rst_n``.
 
 A register access is a four-phase handshake on ``clk_reg``: the requester
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
@@ -492,7 +495,9 @@ Slice registers (``reg_addr[3:0]``):
        The next entry written into the directory while armed is stored with
        the named bits inverted, and bit 14 then clears. The bits are inverted
        as the word leaves the write buffer for the SRAM, so a second write of
-       the same word before that cancels the injection.
+       the same word before that cancels the injection. Only bit 14 clears on
+       use. The entry is the one that the operation changes, not its word
+       mate.
    * - 0x4
      - PROBES_DONE
      - RO

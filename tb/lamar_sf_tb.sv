@@ -1,0 +1,1513 @@
+// Self-checking top-level testbench of lamar_sf
+`timescale 1ns/1ps
+
+module lamar_sf_tb;
+  import lamar_sf_ref_pkg::*;
+
+  // Run control
+  string   test_name = "workload";
+  int      seed = 1;
+  real     period_ns = 1.111;
+  longint  cycle = 0;
+  int      bench_errors = 0;
+  int      error_limit = 20;
+  bit      checks_on = 1'b0;
+  bit      finished = 1'b0;
+  lamar_directory_model model;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("error_limit=%d", error_limit)) model.print_limit = error_limit;
+    if ($value$plusargs("trace_line=%h", model.trace_line)) model.tracing = 1'b1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always #5 clk_reg = ~clk_reg;
+
+  // Design
+  logic        sock_prb_valid = 1'b0;
+  logic        sock_prb_ready;
+  logic [63:0] sock_prb_data = 64'h0;
+  logic        sock_rsp_valid;
+  logic        sock_rsp_ready = 1'b0;
+  logic [23:0] sock_rsp_data;
+  logic [7:0]  upd_valid = 8'h0;
+  logic [7:0]  upd_ready;
+  logic [55:0] upd_data [8];
+  logic [7:0]  prb_valid;
+  logic [63:0] prb_data [8];
+  logic [7:0]  prb_credit = 8'h0;
+  logic [7:0]  rsp_valid = 8'h0;
+  logic [15:0] rsp_data [8];
+  logic [7:0]  rsp_credit;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_addr = 8'h0;
+  logic [31:0] reg_wdata = 32'h0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [51:0] scan_in = 52'h0;
+  logic [51:0] scan_out;
+
+  initial begin
+    for (int p = 0; p < 8; p++) begin
+      upd_data[p] = 56'h0;
+      rsp_data[p] = 16'h0;
+    end
+  end
+
+  lamar_sf dut (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .clk_reg           (clk_reg),
+        .rst_reg_n         (rst_reg_n),
+        .sock_prb_valid    (sock_prb_valid),
+        .sock_prb_ready    (sock_prb_ready),
+        .sock_prb_data     (sock_prb_data),
+        .sock_rsp_valid    (sock_rsp_valid),
+        .sock_rsp_ready    (sock_rsp_ready),
+        .sock_rsp_data     (sock_rsp_data),
+        .clu0_upd_valid  (upd_valid[0]),
+        .clu0_upd_ready  (upd_ready[0]),
+        .clu0_upd_data   (upd_data[0]),
+        .clu0_prb_valid  (prb_valid[0]),
+        .clu0_prb_data   (prb_data[0]),
+        .clu0_prb_credit (prb_credit[0]),
+        .clu0_rsp_valid  (rsp_valid[0]),
+        .clu0_rsp_data   (rsp_data[0]),
+        .clu0_rsp_credit (rsp_credit[0]),
+        .clu1_upd_valid  (upd_valid[1]),
+        .clu1_upd_ready  (upd_ready[1]),
+        .clu1_upd_data   (upd_data[1]),
+        .clu1_prb_valid  (prb_valid[1]),
+        .clu1_prb_data   (prb_data[1]),
+        .clu1_prb_credit (prb_credit[1]),
+        .clu1_rsp_valid  (rsp_valid[1]),
+        .clu1_rsp_data   (rsp_data[1]),
+        .clu1_rsp_credit (rsp_credit[1]),
+        .clu2_upd_valid  (upd_valid[2]),
+        .clu2_upd_ready  (upd_ready[2]),
+        .clu2_upd_data   (upd_data[2]),
+        .clu2_prb_valid  (prb_valid[2]),
+        .clu2_prb_data   (prb_data[2]),
+        .clu2_prb_credit (prb_credit[2]),
+        .clu2_rsp_valid  (rsp_valid[2]),
+        .clu2_rsp_data   (rsp_data[2]),
+        .clu2_rsp_credit (rsp_credit[2]),
+        .clu3_upd_valid  (upd_valid[3]),
+        .clu3_upd_ready  (upd_ready[3]),
+        .clu3_upd_data   (upd_data[3]),
+        .clu3_prb_valid  (prb_valid[3]),
+        .clu3_prb_data   (prb_data[3]),
+        .clu3_prb_credit (prb_credit[3]),
+        .clu3_rsp_valid  (rsp_valid[3]),
+        .clu3_rsp_data   (rsp_data[3]),
+        .clu3_rsp_credit (rsp_credit[3]),
+        .clu4_upd_valid  (upd_valid[4]),
+        .clu4_upd_ready  (upd_ready[4]),
+        .clu4_upd_data   (upd_data[4]),
+        .clu4_prb_valid  (prb_valid[4]),
+        .clu4_prb_data   (prb_data[4]),
+        .clu4_prb_credit (prb_credit[4]),
+        .clu4_rsp_valid  (rsp_valid[4]),
+        .clu4_rsp_data   (rsp_data[4]),
+        .clu4_rsp_credit (rsp_credit[4]),
+        .clu5_upd_valid  (upd_valid[5]),
+        .clu5_upd_ready  (upd_ready[5]),
+        .clu5_upd_data   (upd_data[5]),
+        .clu5_prb_valid  (prb_valid[5]),
+        .clu5_prb_data   (prb_data[5]),
+        .clu5_prb_credit (prb_credit[5]),
+        .clu5_rsp_valid  (rsp_valid[5]),
+        .clu5_rsp_data   (rsp_data[5]),
+        .clu5_rsp_credit (rsp_credit[5]),
+        .clu6_upd_valid  (upd_valid[6]),
+        .clu6_upd_ready  (upd_ready[6]),
+        .clu6_upd_data   (upd_data[6]),
+        .clu6_prb_valid  (prb_valid[6]),
+        .clu6_prb_data   (prb_data[6]),
+        .clu6_prb_credit (prb_credit[6]),
+        .clu6_rsp_valid  (rsp_valid[6]),
+        .clu6_rsp_data   (rsp_data[6]),
+        .clu6_rsp_credit (rsp_credit[6]),
+        .clu7_upd_valid  (upd_valid[7]),
+        .clu7_upd_ready  (upd_ready[7]),
+        .clu7_upd_data   (upd_data[7]),
+        .clu7_prb_valid  (prb_valid[7]),
+        .clu7_prb_data   (prb_data[7]),
+        .clu7_prb_credit (prb_credit[7]),
+        .clu7_rsp_valid  (rsp_valid[7]),
+        .clu7_rsp_data   (rsp_data[7]),
+        .clu7_rsp_credit (rsp_credit[7]),
+        .reg_req           (reg_req),
+        .reg_write         (reg_write),
+        .reg_addr          (reg_addr),
+        .reg_wdata         (reg_wdata),
+        .reg_ack           (reg_ack),
+        .reg_rdata         (reg_rdata),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
+        .scan_in           (scan_in),
+        .scan_out          (scan_out)
+  );
+
+  // Bench records
+  localparam int ST_I = 0;
+  localparam int ST_S = 1;
+  localparam int ST_E = 2;
+  localparam int ST_M = 3;
+  localparam bit [31:0] ID_VALUE = 32'h4C53_4601;
+  // Assumption: bits of STATUS that carry no field read zero
+  localparam bit [31:0] STATUS_READY = 32'h0000_FF01;
+  localparam int MISS_LATENCY_LIMIT = 11;
+
+  typedef struct packed {
+    bit [39:0] line;
+    bit [1:0]  kind;
+    bit [3:0]  core;
+    bit        modified;
+  } update_item_t;
+
+  typedef struct packed {
+    bit [39:0] line;
+    bit        inv;
+    bit [9:0]  id;
+  } probe_item_t;
+
+  typedef struct packed {
+    bit [39:0] line;
+    bit [1:0]  kind;
+    bit [4:0]  index;
+    bit [15:0] mask;
+    longint    take_at;
+  } bank_probe_t;
+
+  typedef struct packed {
+    bit [39:0] line;
+    bit [1:0]  kind;
+    bit [4:0]  index;
+    bit [3:0]  core;
+    longint    due;
+  } answer_t;
+
+  // Cluster-cache banks
+  bit [31:0]    core_bits [bit [39:0]];
+  update_item_t upd_queue [8][$];
+  update_item_t upd_offer [8];
+  bit           upd_offered [8];
+  longint       upd_offered_at [8];
+  longint       upd_wait_max [8];
+  longint       upd_accepted [8];
+  bank_probe_t  bank_probes [8][$];
+  answer_t      answers [8][$];
+  longint       credit_due [8][$];
+  int           probe_credits [8];
+  int           answer_credits [8];
+  bit           seen_ready [8];
+  bit           answer_sent [8];
+  answer_t      answer_last [8];
+  int           answer_result [8];
+  bit           answer_kept [8];
+  bit           hold_answers [8];
+  bit           hold_probes [8];
+  int           probe_pool [8];
+  int           stream_mode [8];
+  int           stream_step [8];
+  int           update_pct [8];
+  longint       first_upd_ready [8];
+  longint       first_upd_accept [8];
+  bit [39:0]    pool [8][$];
+
+  // Traffic knobs
+  int  answer_delay_max = 6;
+  int  take_delay_max = 2;
+  int  credit_delay_max = 4;
+  bit  fast_grant = 1'b0;
+  int  probe_pct = 0;
+  int  inv_pct = 40;
+  int  miss_pct = 30;
+  int  drop_permille = 0;
+  int  stall_pct = 0;
+  bit  hold_rsp_ready = 1'b0;
+  bit  probe_stream = 1'b0;
+  int  probe_stream_slice = -1;
+  bit  stream_misses = 1'b1;
+  int  round_robin = 0;
+
+  // Socket link
+  probe_item_t sock_queue [$];
+  bit [9:0]    next_id = 10'h0;
+  bit          id_busy [int];
+  int          latency_of [int];
+  longint      probes_in = 0;
+  longint      responses_out = 0;
+  longint      slice_done [8];
+  longint      first_prb_ready = 0;
+  longint      first_prb_accept = 0;
+  bit          prb_ready_low_seen = 1'b0;
+  bit          rsp_valid_seen = 1'b0;
+
+  // Edge bookkeeping
+  bit reset_low_last_edge = 1'b0;
+  bit in_reset = 1'b0;
+
+  initial begin
+    for (int p = 0; p < 8; p++) begin
+      upd_offer[p] = '0;
+      upd_offered[p] = 1'b0;
+      upd_offered_at[p] = 0;
+      upd_wait_max[p] = 0;
+      upd_accepted[p] = 0;
+      probe_credits[p] = 0;
+      answer_credits[p] = 0;
+      seen_ready[p] = 1'b0;
+      answer_sent[p] = 1'b0;
+      answer_last[p] = '0;
+      answer_result[p] = 0;
+      answer_kept[p] = 1'b0;
+      hold_answers[p] = 1'b0;
+      hold_probes[p] = 1'b0;
+      probe_pool[p] = 12;
+      stream_mode[p] = 0;
+      stream_step[p] = 0;
+      update_pct[p] = 0;
+      first_upd_ready[p] = 0;
+      first_upd_accept[p] = 0;
+      slice_done[p] = 0;
+    end
+  end
+
+  function automatic void bench_error(string text);
+    bench_errors++;
+    if (bench_errors + model.errors <= error_limit)
+      $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors;
+  endfunction
+
+  // Per-core MESI state of every line, two bits a core
+  function automatic int core_state(bit [39:0] line, int core);
+    if (!core_bits.exists(line)) return ST_I;
+    return int'(core_bits[line][2 * core +: 2]);
+  endfunction
+
+  function automatic bit [15:0] holders(bit [39:0] line);
+    bit [15:0] mask = 16'h0;
+    for (int c = 0; c < 16; c++) mask[c] = core_state(line, c) != ST_I;
+    return mask;
+  endfunction
+
+  function automatic bit [15:0] writers(bit [39:0] line);
+    bit [15:0] mask = 16'h0;
+    for (int c = 0; c < 16; c++) mask[c] = core_state(line, c) >= ST_E;
+    return mask;
+  endfunction
+
+  function automatic void set_core_state(bit [39:0] line, int core, int state);
+    bit [31:0] bits = core_bits.exists(line) ? core_bits[line] : 32'h0;
+    bit [15:0] holding;
+    bit [15:0] writing;
+    bits[2 * core +: 2] = state[1:0];
+    core_bits[line] = bits;
+    model.trace(line, $sformatf("core %0d now in state %0d", core, state));
+    model.core_changed(line, core, state == ST_I ? 0 : state == ST_S ? 1 : 2);
+    holding = holders(line);
+    writing = writers(line);
+    if (writing != 16'h0 && holding != writing)
+      bench_error($sformatf("bank model broke single writer on line %010h: holders %04h writers %04h", line, holding, writing));
+    if ($countones(writing) > 1)
+      bench_error($sformatf("bank model has two writers on line %010h", line));
+  endfunction
+
+  function automatic int writer_of(bit [39:0] line);
+    for (int c = 0; c < 16; c++) if (core_state(line, c) >= ST_E) return c;
+    return -1;
+  endfunction
+
+  // Bank rules: fills need an invalid core and no modified copy elsewhere,
+  // exclusive permission needs the other copies dropped first
+  function automatic bit prepare_update(update_item_t item);
+    int state = core_state(item.line, item.core);
+    int owner = writer_of(item.line);
+    case (int'(item.kind))
+      UPD_FILL_S, UPD_FILL_E: begin
+        if (state != ST_I) return 1'b0;
+        if (owner >= 0 && core_state(item.line, owner) == ST_M) return 1'b0;
+        for (int c = 0; c < 16; c++) begin
+          if (c == int'(item.core)) continue;
+          if (item.kind == UPD_FILL_E && core_state(item.line, c) != ST_I) set_core_state(item.line, c, ST_I);
+          if (item.kind == UPD_FILL_S && core_state(item.line, c) == ST_E) set_core_state(item.line, c, ST_I);
+        end
+      end
+      UPD_UPGRADE: begin
+        if (state != ST_S) return 1'b0;
+        for (int c = 0; c < 16; c++)
+          if (c != int'(item.core) && core_state(item.line, c) != ST_I) set_core_state(item.line, c, ST_I);
+      end
+      default: begin
+        if (state != ST_M) return 1'b0;
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic bit random_update(int port, output update_item_t item);
+    int state;
+    int owner;
+    item = '0;
+    if (pool[port].size() == 0) return 1'b0;
+    item.line = pool[port][$urandom_range(pool[port].size() - 1)];
+    item.core = 4'($urandom_range(15));
+    item.modified = 1'($urandom_range(1));
+    state = core_state(item.line, item.core);
+    owner = writer_of(item.line);
+    case (state)
+      ST_I: begin
+        if (owner >= 0 && core_state(item.line, owner) == ST_M) begin
+          item.core = 4'(owner);
+          item.kind = 2'(UPD_EVICT);
+        end else begin
+          item.kind = $urandom_range(1) != 0 ? 2'(UPD_FILL_E) : 2'(UPD_FILL_S);
+        end
+      end
+      ST_S: begin
+        if ($urandom_range(2) != 0) return 1'b0;
+        item.kind = 2'(UPD_UPGRADE);
+      end
+      ST_E: begin
+        set_core_state(item.line, item.core, ST_M);
+        return 1'b0;
+      end
+      default: item.kind = 2'(UPD_EVICT);
+    endcase
+    return prepare_update(item);
+  endfunction
+
+  // Fill and evict streams: four lines of one set, or 64 sets
+  function automatic update_item_t stream_update(int port);
+    update_item_t item = '0;
+    int step = stream_step[port];
+    stream_step[port]++;
+    item.modified = 1'b1;
+    if (stream_mode[port] == 1) begin
+      item.line = make_line(3'(port), 8'd200, 29'h100 + 29'(step % 4));
+      item.kind = ((step / 4) % 2 == 0) ? 2'(UPD_FILL_E) : 2'(UPD_EVICT);
+      item.core = 4'((step / 8) % 16);
+    end else begin
+      item.line = make_line(3'(port), 8'(step % 64), 29'h200);
+      item.kind = ((step / 64) % 2 == 0) ? 2'(UPD_FILL_E) : 2'(UPD_EVICT);
+      item.core = 4'((step / 128) % 16);
+    end
+    return item;
+  endfunction
+
+  function automatic bit [39:0] miss_line(int slice);
+    return make_line(3'(slice), 8'($urandom_range(255)), 29'h100_0000 + 29'($urandom_range(32'hFFFF)));
+  endfunction
+
+  function automatic bit [9:0] take_id();
+    int tries = 0;
+    do begin
+      next_id = next_id + 10'd1;
+      tries++;
+    end while ((id_busy.exists(int'(next_id)) || model.probe_open(int'(next_id))) && tries <= 1024);
+    if (tries > 1024) bench_error("every probe ID is waiting for its response");
+    id_busy[int'(next_id)] = 1'b1;
+    return next_id;
+  endfunction
+
+  function automatic probe_item_t make_probe(bit [39:0] line, bit inv);
+    probe_item_t item;
+    item.line = line;
+    item.inv = inv;
+    item.id = take_id();
+    return item;
+  endfunction
+
+  function automatic probe_item_t random_probe();
+    int slice;
+    bit [39:0] line;
+    if (probe_stream && probe_stream_slice >= 0) slice = probe_stream_slice;
+    else if (probe_stream) begin
+      slice = round_robin;
+      round_robin = (round_robin + 1) % 8;
+    end else slice = $urandom_range(7);
+    if ((probe_stream && stream_misses) || pool[slice].size() == 0 || $urandom_range(99) < miss_pct)
+      line = miss_line(slice);
+    else
+      line = pool[slice][$urandom_range(pool[slice].size() - 1)];
+    return make_probe(line, $urandom_range(99) < inv_pct);
+  endfunction
+
+  // A core answers from its state when the answer leaves
+  function automatic void compute_answer(int port, answer_t item, output int result, output bit kept);
+    int state = core_state(item.line, item.core);
+    bit evicting = upd_offered[port] && upd_offer[port].kind == UPD_EVICT &&
+                   upd_offer[port].line == item.line && upd_offer[port].core == item.core;
+    kept = 1'b0;
+    result = state == ST_I ? RES_MISS : state == ST_M ? RES_DIRTY : RES_CLEAN;
+    if (state != ST_I) begin
+      // A core whose eviction is still offered gives up the line, so the eviction stays legal
+      if (item.kind == PRB_SHR && !evicting && $urandom_range(3) != 0) begin
+        kept = 1'b1;
+        if (state != ST_S) set_core_state(item.line, item.core, ST_S);
+      end else begin
+        set_core_state(item.line, item.core, ST_I);
+      end
+    end
+  endfunction
+
+  function automatic void reset_bench_state();
+    model.clear();
+    core_bits.delete();
+    sock_queue.delete();
+    id_busy.delete();
+    probes_in = 0;
+    responses_out = 0;
+    first_prb_ready = 0;
+    first_prb_accept = 0;
+    for (int p = 0; p < 8; p++) begin
+      upd_queue[p].delete();
+      upd_offered[p] = 1'b0;
+      bank_probes[p].delete();
+      answers[p].delete();
+      credit_due[p].delete();
+      probe_credits[p] = 0;
+      answer_credits[p] = 0;
+      seen_ready[p] = 1'b0;
+      answer_sent[p] = 1'b0;
+      slice_done[p] = 0;
+      first_upd_ready[p] = 0;
+      first_upd_accept[p] = 0;
+    end
+  endfunction
+
+  function automatic bit quiet();
+    if (sock_queue.size() != 0 || model.open_probe_count() != 0 || model.open_multicast_count() != 0) return 1'b0;
+    for (int p = 0; p < 8; p++)
+      if (upd_offered[p] || upd_queue[p].size() != 0 || bank_probes[p].size() != 0 ||
+          answers[p].size() != 0 || answer_sent[p]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Port observation at each edge: transfers are judged on the values
+  // before the edge, then the next inputs are computed and driven
+  function automatic void check_reset_outputs();
+    if (sock_prb_ready) bench_error("sock_prb_ready high during rst_n");
+    if (sock_rsp_valid) bench_error("sock_rsp_valid high during rst_n");
+    if (upd_ready != 8'h0) bench_error($sformatf("cluN_upd_ready %02h during rst_n", upd_ready));
+    if (prb_valid != 8'h0) bench_error($sformatf("cluN_prb_valid %02h during rst_n", prb_valid));
+    if (rsp_credit != 8'h0) bench_error($sformatf("cluN_rsp_credit %02h during rst_n", rsp_credit));
+  endfunction
+
+  function automatic void take_multicast(int port);
+    bit [63:0] data = prb_data[port];
+    bank_probe_t item;
+    if (data[63]) bench_error($sformatf("multicast probe of slice %0d has bit 63 set", port));
+    if (probe_credits[port] <= 0) bench_error($sformatf("slice %0d sent a multicast probe without a credit", port));
+    else probe_credits[port]--;
+    item.line = data[39:0];
+    item.mask = data[55:40];
+    item.kind = data[57:56];
+    item.index = data[62:58];
+    item.take_at = cycle + longint'($urandom_range(take_delay_max));
+    bank_probes[port].push_back(item);
+    model.multicast_seen(port, int'(item.index), item.line, int'(item.kind), item.mask);
+  endfunction
+
+  function automatic void accept_update(int port);
+    update_item_t item = upd_offer[port];
+    longint waited = cycle - upd_offered_at[port];
+    upd_offered[port] = 1'b0;
+    if (waited > upd_wait_max[port]) upd_wait_max[port] = waited;
+    if (first_upd_accept[port] == 0) first_upd_accept[port] = cycle;
+    case (int'(item.kind))
+      UPD_FILL_S: set_core_state(item.line, item.core, ST_S);
+      UPD_FILL_E: set_core_state(item.line, item.core, item.modified ? ST_M : ST_E);
+      UPD_UPGRADE: set_core_state(item.line, item.core, ST_M);
+      default: set_core_state(item.line, item.core, ST_I);
+    endcase
+    model.update_accepted(item.line, int'(item.kind), int'(item.core));
+    upd_accepted[port]++;
+  endfunction
+
+  function automatic void observe();
+    probe_item_t probe;
+    int latency;
+
+    if (sock_prb_ready && first_prb_ready == 0) first_prb_ready = cycle;
+    if (!sock_prb_ready && first_prb_ready != 0) prb_ready_low_seen = 1'b1;
+    if (sock_rsp_valid) rsp_valid_seen = 1'b1;
+
+    // Socket probe taken
+    if (sock_prb_valid && sock_prb_ready) begin
+      probe = sock_queue.pop_front();
+      if (first_prb_accept == 0) first_prb_accept = cycle;
+      model.probe_accepted(int'(probe.id), probe.line, probe.inv, holders(probe.line), writers(probe.line));
+      probes_in++;
+    end
+
+    // Multicast probes, then the answers that left the banks
+    for (int p = 0; p < 8; p++) if (prb_valid[p]) take_multicast(p);
+    for (int p = 0; p < 8; p++)
+      if (rsp_valid[p])
+        model.answer_seen(p, int'(answer_last[p].index), int'(answer_last[p].core), answer_result[p], answer_kept[p]);
+
+    // Socket response taken
+    if (sock_rsp_valid && sock_rsp_ready) begin
+      latency = model.response_seen(sock_rsp_data);
+      latency_of[int'(sock_rsp_data[9:0])] = latency;
+      if (latency >= 0) begin
+        id_busy.delete(int'(sock_rsp_data[9:0]));
+        responses_out++;
+        slice_done[sock_rsp_data[16:14]]++;
+      end
+    end
+
+    // Updates taken, after the probes of the same edge
+    for (int p = 0; p < 8; p++) if (upd_valid[p] && upd_ready[p]) accept_update(p);
+
+    // Credits
+    for (int p = 0; p < 8; p++) begin
+      if (prb_credit[p]) probe_credits[p]++;
+      if (rsp_credit[p]) begin
+        answer_credits[p]++;
+        if (answer_credits[p] > 4) bench_error($sformatf("slice %0d granted more than four response credits", p));
+      end
+      if (upd_ready[p] && !seen_ready[p]) begin
+        seen_ready[p] = 1'b1;
+        first_upd_ready[p] = cycle;
+        for (int k = 0; k < probe_pool[p]; k++)
+          credit_due[p].push_back(fast_grant ? cycle : cycle + longint'($urandom_range(6)));
+      end
+    end
+  endfunction
+
+  function automatic void generate_traffic();
+    update_item_t item;
+    bank_probe_t taken;
+    answer_t answer;
+    bit [39:0] line;
+    int core;
+    int state;
+
+    for (int p = 0; p < 8; p++) begin
+      // Silent drops of clean copies and silent E to M
+      if (drop_permille > 0 && pool[p].size() > 0 && $urandom_range(999) < drop_permille) begin
+        line = pool[p][$urandom_range(pool[p].size() - 1)];
+        core = $urandom_range(15);
+        state = core_state(line, core);
+        if (state == ST_S || (state == ST_E && $urandom_range(1) == 0)) set_core_state(line, core, ST_I);
+        else if (state == ST_E) set_core_state(line, core, ST_M);
+      end
+
+      // Next update offer
+      if (!upd_offered[p]) begin
+        if (upd_queue[p].size() > 0) begin
+          item = upd_queue[p].pop_front();
+          if (!prepare_update(item))
+            bench_error($sformatf("directed update %0d of core %0d to line %010h is illegal for the bank", item.kind, item.core, item.line));
+          upd_offer[p] = item;
+          upd_offered[p] = 1'b1;
+          upd_offered_at[p] = cycle;
+        end else if (stream_mode[p] != 0) begin
+          item = stream_update(p);
+          if (!prepare_update(item)) bench_error($sformatf("stream update to line %010h is illegal", item.line));
+          upd_offer[p] = item;
+          upd_offered[p] = 1'b1;
+          upd_offered_at[p] = cycle;
+        end else if (update_pct[p] > 0 && $urandom_range(99) < update_pct[p]) begin
+          if (random_update(p, item)) begin
+            upd_offer[p] = item;
+            upd_offered[p] = 1'b1;
+            upd_offered_at[p] = cycle;
+          end
+        end
+      end
+
+      // The bank takes a multicast probe out of its queue
+      if (!hold_probes[p] && bank_probes[p].size() > 0 && bank_probes[p][0].take_at <= cycle) begin
+        taken = bank_probes[p].pop_front();
+        for (int c = 0; c < 16; c++) begin
+          if (!taken.mask[c]) continue;
+          answer.line = taken.line;
+          answer.kind = taken.kind;
+          answer.index = taken.index;
+          answer.core = 4'(c);
+          answer.due = cycle + longint'($urandom_range(answer_delay_max));
+          answers[p].push_back(answer);
+        end
+        credit_due[p].push_back(cycle + longint'($urandom_range(1, credit_delay_max)));
+      end
+    end
+
+    // Socket probes
+    if (probe_stream) begin
+      while (sock_queue.size() < 3) sock_queue.push_back(random_probe());
+    end else if (probe_pct > 0 && sock_queue.size() < 2 && $urandom_range(99) < probe_pct) begin
+      sock_queue.push_back(random_probe());
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit [7:0]  next_rsp_valid;
+    bit [7:0]  next_credit;
+    bit        found;
+    int        result;
+    bit        kept;
+
+    cycle = cycle + 1;
+    model.cycle = cycle;
+    next_rsp_valid = 8'h0;
+    next_credit = 8'h0;
+
+    if (!rst_n) begin
+      if (reset_low_last_edge && checks_on) check_reset_outputs();
+      reset_low_last_edge = 1'b1;
+      checks_on = 1'b1;
+      if (!in_reset) reset_bench_state();
+      in_reset = 1'b1;
+      sock_prb_valid <= 1'b0;
+      sock_rsp_ready <= 1'b0;
+      upd_valid <= 8'h0;
+    end else begin
+      reset_low_last_edge = 1'b0;
+      in_reset = 1'b0;
+      if (checks_on && !finished) begin
+        observe();
+        generate_traffic();
+      end
+
+      // Answers go out one a cycle while the bank holds a response credit
+      for (int p = 0; p < 8; p++) begin
+        answer_sent[p] = 1'b0;
+        if (!hold_answers[p] && answer_credits[p] > 0) begin
+          found = 1'b0;
+          foreach (answers[p][k]) begin
+            if (!found && answers[p][k].due <= cycle) begin
+              answer_last[p] = answers[p][k];
+              answers[p].delete(k);
+              found = 1'b1;
+              break;
+            end
+          end
+          if (found) begin
+            compute_answer(p, answer_last[p], result, kept);
+            answer_result[p] = result;
+            answer_kept[p] = kept;
+            answer_credits[p]--;
+            answer_sent[p] = 1'b1;
+            next_rsp_valid[p] = 1'b1;
+          end
+        end
+        if (!hold_probes[p]) begin
+          foreach (credit_due[p][k]) begin
+            if (credit_due[p][k] <= cycle) begin
+              credit_due[p].delete(k);
+              next_credit[p] = 1'b1;
+              break;
+            end
+          end
+        end
+      end
+
+      sock_prb_valid <= sock_queue.size() > 0;
+      sock_prb_data <= sock_queue.size() > 0 ? {13'h0, sock_queue[0].id, sock_queue[0].inv, sock_queue[0].line} : 64'h0;
+      sock_rsp_ready <= !hold_rsp_ready && (stall_pct == 0 || $urandom_range(99) >= stall_pct);
+      for (int p = 0; p < 8; p++) begin
+        upd_valid[p] <= upd_offered[p];
+        upd_data[p] <= upd_offered[p] ? {10'h0, upd_offer[p].core, upd_offer[p].kind, upd_offer[p].line} : 56'h0;
+        rsp_data[p] <= next_rsp_valid[p] ? {4'h0, answer_kept[p], 2'(answer_result[p]), answer_last[p].core, answer_last[p].index} : 16'h0;
+      end
+    end
+    rsp_valid <= next_rsp_valid;
+    prb_credit <= next_credit;
+  end
+
+  // Register port during rst_reg_n. Assumption: reg_ack may need one clk_reg
+  // edge to fall after rst_reg_n asserts, so the check starts at the second.
+  bit reg_reset_low_last_edge = 1'b0;
+
+  always @(posedge clk_reg) begin
+    if (reg_reset_low_last_edge && !rst_reg_n && checks_on && reg_ack)
+      bench_error("reg_ack high during rst_reg_n");
+    reg_reset_low_last_edge = !rst_reg_n;
+  end
+
+  // Test steps, run between edges
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic end_run();
+    int errors = total_errors();
+    finished = 1'b1;
+    $display("SUMMARY test %s seed %0d: %0d cycles, %0d probes in, %0d responses, %0d multicasts, %0d back-invalidations, %0d shortcut responses, %0d errors",
+             test_name, seed, cycle, probes_in, responses_out, model.multicast_count, model.binv_count,
+             model.shortcut_count, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Stop early once the run has clearly failed
+  always @(negedge clk) if (!finished && total_errors() >= error_limit) end_run();
+
+  task automatic wait_quiet(int limit = 20000);
+    int calm = 0;
+    int waited = 0;
+    while (calm < 20) begin
+      @(negedge clk);
+      waited++;
+      calm = quiet() ? calm + 1 : 0;
+      if (waited > limit) begin
+        bench_error($sformatf("traffic did not drain in %0d cycles: %0d probes and %0d multicasts open, %0d probes queued",
+                              limit, model.open_probe_count(), model.open_multicast_count(), sock_queue.size()));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int waited = 0;
+    while (!(sock_prb_ready && upd_ready == 8'hFF)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error("ports did not become ready after reset");
+        end_run();
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    wait_cycles(10);
+    rst_reg_n = 1'b1;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  // Asserted between edges, as a reset from outside would be
+  task automatic pulse_core_reset(int cycles);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < 8; p++) begin
+      update_pct[p] = 0;
+      stream_mode[p] = 0;
+      hold_answers[p] = 1'b0;
+      hold_probes[p] = 1'b0;
+    end
+    probe_pct = 0;
+    probe_stream = 1'b0;
+    drop_permille = 0;
+    stall_pct = 0;
+    hold_rsp_ready = 1'b0;
+  endtask
+
+  task automatic send_probe(bit [39:0] line, bit inv, output int id);
+    probe_item_t item = make_probe(line, inv);
+    id = int'(item.id);
+    sock_queue.push_back(item);
+  endtask
+
+  task automatic send_update(bit [39:0] line, int kind, int core, bit modified = 1'b1);
+    update_item_t item;
+    item.line = line;
+    item.kind = 2'(kind);
+    item.core = 4'(core);
+    item.modified = modified;
+    upd_queue[slice_of(line)].push_back(item);
+  endtask
+
+  task automatic wait_response(int id, int limit = 4000);
+    int waited = 0;
+    while (id_busy.exists(id)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("probe %0d got no response in %0d cycles", id, limit));
+        end_run();
+      end
+    end
+  endtask
+
+  // Probe every listed line once; the scoreboard checks each against the cores
+  task automatic sweep(bit [39:0] lines[$]);
+    int id;
+    foreach (lines[i]) send_probe(lines[i], 1'b0, id);
+    wait_quiet();
+  endtask
+
+  task automatic fill_pool(int sets, int tags);
+    for (int p = 0; p < 8; p++) begin
+      pool[p].delete();
+      for (int s = 0; s < sets; s++)
+        for (int t = 0; t < tags; t++)
+          pool[p].push_back(make_line(3'(p), 8'(16 + 37 * s), 29'(t + 1)));
+    end
+  endtask
+
+  task automatic sweep_pool();
+    bit [39:0] lines[$];
+    for (int p = 0; p < 8; p++) foreach (pool[p][i]) lines.push_back(pool[p][i]);
+    sweep(lines);
+  endtask
+
+  task automatic finish_run();
+    stop_traffic();
+    wait_quiet();
+    for (int p = 0; p < 8; p++)
+      if (model.victim_pending(p)) bench_error($sformatf("expected victim of slice %0d was never taken", p));
+    end_run();
+  endtask
+
+  // Register requester, four-phase on clk_reg
+  int reg_wait_last = 0;
+  realtime reg_ack_time = 0.0;
+
+  task automatic reg_access(bit write, bit [7:0] addr, bit [31:0] wdata, output bit [31:0] rdata,
+                            input int limit = 400);
+    int waited = 0;
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    while (!reg_ack) begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("register access to %02h not acknowledged", addr));
+        reg_req = 1'b0;
+        rdata = 32'hDEAD_DEAD;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    reg_wait_last = waited;
+    reg_ack_time = $realtime;
+    reg_req = 1'b0;
+    while (reg_ack) begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("reg_ack for %02h did not fall", addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write_value(bit [7:0] addr, bit [31:0] value);
+    bit [31:0] unused;
+    reg_access(1'b1, addr, value, unused);
+  endtask
+
+  task automatic reg_expect(bit [7:0] addr, bit [31:0] expected, string name, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    reg_access(1'b0, addr, 32'h0, value);
+    if ((value & mask) != (expected & mask))
+      bench_error($sformatf("register %s (%02h) reads %08h, expected %08h under mask %08h", name, addr, value, expected, mask));
+  endtask
+
+  task automatic reg_read(bit [7:0] addr, output bit [31:0] value);
+    reg_access(1'b0, addr, 32'h0, value);
+  endtask
+
+  function automatic bit [7:0] slice_reg(int slice, int register);
+    return 8'h80 | 8'(slice << 4) | 8'(register);
+  endfunction
+
+  // Directed race scenarios from tests/cases
+  bit [63:0] scenario [0:1023];
+
+  task automatic run_scenarios(string file);
+    bit [63:0] word;
+    bit [39:0] line;
+    bit [39:0] used[$];
+    int op;
+    int id;
+    int count = 0;
+    for (int i = 0; i < 1024; i++) scenario[i] = 64'h0;
+    $readmemh(file, scenario);
+    if (scenario[0] == 64'h0) begin
+      bench_error($sformatf("scenario file %s is missing or empty", file));
+      return;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      word = scenario[i];
+      op = int'(word[63:60]);
+      if (op == 0) break;
+      count++;
+      wait_cycles(int'(word[59:52]));
+      line = make_line(word[46:44], word[35:28], 29'(word[27:0]));
+      case (op)
+        1: begin
+          send_update(line, int'(word[41:40]), int'(word[39:36]), word[48]);
+          used.push_back(line);
+        end
+        2: begin
+          send_probe(line, word[40], id);
+          used.push_back(line);
+        end
+        4: wait_quiet();
+        5: hold_answers[word[46:44]] = word[48];
+        6: begin
+          sweep(used);
+          used.delete();
+        end
+        7: model.expect_victim(int'(word[46:44]), line);
+        8: $display("scenario %0d at cycle %0d", word[27:0], cycle);
+        default: ;
+      endcase
+    end
+    $display("%0d scenario steps run", count);
+  endtask
+
+  task automatic measure_probe_rate(int cycles, output int pct);
+    longint start;
+    wait_cycles(50);
+    start = probes_in;
+    wait_cycles(cycles);
+    pct = int'((probes_in - start) * 100 / cycles);
+  endtask
+
+  task automatic measure_update_rate(int port, int cycles, output int pct);
+    longint start;
+    wait_cycles(100);
+    start = upd_accepted[port];
+    wait_cycles(cycles);
+    pct = int'((upd_accepted[port] - start) * 100 / cycles);
+  endtask
+
+  task automatic start_mixed_traffic(int updates, int probes);
+    for (int p = 0; p < 8; p++) update_pct[p] = updates;
+    probe_pct = probes;
+    drop_permille = 30;
+  endtask
+
+  // Spine registers read during traffic must stay exact
+  bit register_reader_on = 1'b0;
+
+  task automatic register_reader();
+    bit [31:0] value;
+    bit [31:0] last_probes = 32'h0;
+    int slice = 0;
+    while (register_reader_on) begin
+      reg_expect(8'h00, ID_VALUE, "ID");
+      reg_expect(8'h01, STATUS_READY, "STATUS");
+      reg_read(8'h03, value);
+      if (value < last_probes) bench_error($sformatf("PROBES_IN went back from %0d to %0d", last_probes, value));
+      last_probes = value;
+      reg_expect(slice_reg(slice, 0), {11'h0, 5'h0, 3'h0, 4'h0, 5'h0, 1'b1, 3'(slice)}, "SLICE_STATUS", 32'h0000_000F);
+      slice = (slice + 1) % 8;
+    end
+  endtask
+
+  task automatic measure_miss_latency(output int worst);
+    int id;
+    worst = 0;
+    for (int s = 0; s < 8; s++) begin
+      wait_quiet();
+      send_probe(miss_line(s), 1'b0, id);
+      wait_response(id);
+      if (latency_of[id] > worst) worst = latency_of[id];
+      if (latency_of[id] > MISS_LATENCY_LIMIT)
+        bench_error($sformatf("uncontended miss at slice %0d took %0d cycles", s, latency_of[id]));
+    end
+  endtask
+
+  task automatic test_workload();
+    int latency;
+    int rate;
+    power_on();
+    fill_pool(3, 10);
+    measure_miss_latency(latency);
+    $display("FIGURE miss_latency_cycles %0d", latency);
+
+    register_reader_on = 1'b1;
+    fork
+      register_reader();
+    join_none
+    start_mixed_traffic(30, 45);
+    wait_cycles(2500);
+
+    // One probe offered every cycle, spread over the slices
+    for (int p = 0; p < 8; p++) update_pct[p] = 0;
+    probe_pct = 0;
+    wait_quiet();
+    miss_pct = 50;
+    probe_stream = 1'b1;
+    stream_misses = 1'b0;
+    probe_stream_slice = -1;
+    measure_probe_rate(1000, rate);
+    probe_stream = 1'b0;
+    $display("FIGURE probe_rate_pct %0d", rate);
+    if (rate < 100) bench_error($sformatf("socket probe rate %0d per 100 cycles, expected one a cycle", rate));
+
+    start_mixed_traffic(30, 45);
+    wait_cycles(1000);
+    register_reader_on = 1'b0;
+    stop_traffic();
+    wait_quiet();
+    sweep_pool();
+    finish_run();
+  endtask
+
+  task automatic test_streams();
+    int rate;
+    power_on();
+
+    stream_mode[0] = 1;
+    measure_update_rate(0, 1000, rate);
+    stream_mode[0] = 0;
+    $display("FIGURE same_set_update_rate_pct %0d", rate);
+    if (rate < 100) bench_error($sformatf("same-set update rate %0d per 100 cycles, expected one a cycle", rate));
+    wait_quiet();
+
+    stream_mode[1] = 2;
+    measure_update_rate(1, 1000, rate);
+    stream_mode[1] = 0;
+    $display("FIGURE diff_set_update_rate_pct %0d", rate);
+    // Assumption: "near four in five" is read as at least 75 in 100
+    if (rate < 75) bench_error($sformatf("different-set update rate %0d per 100 cycles, expected near 80", rate));
+    wait_quiet();
+
+    // Every probe to one slice, all missing
+    probe_stream = 1'b1;
+    stream_misses = 1'b1;
+    probe_stream_slice = 6;
+    measure_probe_rate(1000, rate);
+    probe_stream = 1'b0;
+    $display("one-slice probe rate %0d per 100 cycles", rate);
+    if (rate < 100) bench_error($sformatf("probes to one slice taken at %0d per 100 cycles, expected one a cycle", rate));
+    wait_quiet();
+    finish_run();
+  endtask
+
+  task automatic test_races();
+    power_on();
+    answer_delay_max = 4;
+    run_scenarios("tests/cases/lamar_races.hex");
+    finish_run();
+  endtask
+
+  task automatic test_full();
+    bit [39:0] lines[$];
+    bit [31:0] status;
+    int id;
+    int ptt;
+    probe_pool[2] = 2;
+    power_on();
+    reg_read(slice_reg(2, 0), status);
+    ptt = int'(status[20:16]);
+
+    // Six full sets of owned lines in slice 2
+    for (int s = 0; s < 6; s++)
+      for (int t = 0; t < 8; t++) begin
+        lines.push_back(make_line(3'd2, 8'(10 + s), 29'(16 + t)));
+        send_update(lines[$], UPD_FILL_E, (s * 8 + t) % 16, 1'b1);
+      end
+    wait_quiet();
+
+    // The bank keeps its two credits, so every table entry stays open
+    hold_probes[2] = 1'b1;
+    prb_ready_low_seen = 1'b0;
+    foreach (lines[i]) send_probe(lines[i], 1'b1, id);
+    wait_cycles(100);
+    for (int t = 0; t < 3; t++) send_update(make_line(3'd2, 8'(10 + t), 29'(40 + t)), UPD_FILL_S, t, 1'b0);
+    wait_cycles(300);
+    reg_read(slice_reg(2, 0), status);
+    $display("slice 2 with credits withheld: %0d of %0d table entries, %0d replay entries",
+             status[8:4], status[20:16], status[12:9]);
+    if (status[8:4] != 5'(ptt)) bench_error($sformatf("only %0d of %0d table entries in use", status[8:4], ptt));
+    if (status[12:9] != 4'd8) bench_error($sformatf("only %0d of 8 replay entries in use", status[12:9]));
+    if (!prb_ready_low_seen) bench_error("sock_prb_ready never fell with slice 2 full");
+    hold_probes[2] = 1'b0;
+    wait_quiet();
+    sweep(lines);
+
+    // Responses held back while one slice takes missing probes
+    hold_rsp_ready = 1'b1;
+    rsp_valid_seen = 1'b0;
+    for (int i = 0; i < 60; i++) send_probe(miss_line(5), 1'($urandom_range(1)), id);
+    wait_cycles(400);
+    if (!rsp_valid_seen) bench_error("no socket response was offered while sock_rsp_ready was low");
+    hold_rsp_ready = 1'b0;
+    wait_quiet();
+    finish_run();
+  endtask
+
+  function automatic bit [31:0] inject_word(int first, int second, bit invert_first, bit invert_second);
+    return (32'(1) << 14) | (32'(invert_second) << 13) | (32'(invert_first) << 12) | 32'(second << 6) | 32'(first);
+  endfunction
+
+  task automatic test_ecc();
+    bit [39:0] line;
+    bit [39:0] bad;
+    bit [39:0] set_lines[$];
+    bit [31:0] word;
+    int id;
+    power_on();
+
+    // Single-bit error in a tag bit: corrected, counted once, scrubbed.
+    // Assumption: ECC_INJECT reads back as written and only bit 14 clears on
+    // use, and the scrub of an idle set lands before its next lookup.
+    line = make_line(3'd1, 8'd40, 29'h321);
+    word = inject_word(3, 0, 1'b1, 1'b0);
+    reg_write_value(slice_reg(1, 3), word);
+    reg_expect(slice_reg(1, 3), word, "ECC_INJECT armed");
+    send_update(line, UPD_FILL_S, 2, 1'b0);
+    wait_quiet();
+    reg_expect(slice_reg(1, 3), word & ~32'h4000, "ECC_INJECT after use");
+    reg_expect(slice_reg(1, 1), 32'd0, "SBE_COUNT before lookup");
+    send_probe(line, 1'b0, id);
+    wait_quiet();
+    reg_expect(slice_reg(1, 1), 32'd1, "SBE_COUNT after one lookup");
+    send_probe(line, 1'b0, id);
+    wait_quiet();
+    reg_expect(slice_reg(1, 1), 32'd1, "SBE_COUNT after scrub");
+
+    // Single-bit error in the core-valid mask (core 5 bit)
+    line = make_line(3'd1, 8'd41, 29'h322);
+    reg_write_value(slice_reg(1, 3), inject_word(31 + 5, 0, 1'b1, 1'b0));
+    send_update(line, UPD_FILL_E, 4, 1'b1);
+    wait_quiet();
+    send_probe(line, 1'b1, id);
+    wait_quiet();
+    reg_expect(slice_reg(1, 1), 32'd2, "SBE_COUNT after the mask error");
+    reg_expect(slice_reg(1, 2), 32'd0, "DBE_LOG after single-bit errors");
+
+    // Double-bit error in a valid entry of slice 3, set 77, way 0
+    bad = make_line(3'd3, 8'd77, 29'h500);
+    reg_write_value(slice_reg(3, 3), inject_word(48, 50, 1'b1, 1'b1));
+    send_update(bad, UPD_FILL_S, 0, 1'b0);
+    wait_quiet();
+    model.mark_bad(bad);
+    send_probe(bad, 1'b0, id);
+    wait_quiet();
+    reg_expect(slice_reg(3, 2), 32'h8000_0000 | 32'd77, "DBE_LOG");
+
+    // Seven good ways fill without a victim; the eighth fill takes way 2,
+    // the first clear NRU bit from the pointer once the bad way 0 is skipped
+    for (int t = 1; t <= 7; t++) begin
+      set_lines.push_back(make_line(3'd3, 8'd77, 29'h500 + 29'(t)));
+      send_update(set_lines[$], UPD_FILL_E, t, 1'b1);
+    end
+    wait_quiet();
+    if (model.binv_count != 0) bench_error("a fill into a set with seven free good ways took a victim");
+    model.expect_victim(3, set_lines[1]);
+    set_lines.push_back(make_line(3'd3, 8'd77, 29'h508));
+    send_update(set_lines[$], UPD_FILL_S, 8, 1'b0);
+    wait_quiet();
+    if (model.victim_pending(3)) bench_error("the eighth fill into the set took no victim");
+
+    send_probe(bad, 1'b1, id);
+    send_probe(set_lines[4], 1'b0, id);
+    send_probe(set_lines[5], 1'b1, id);
+    wait_quiet();
+    sweep(set_lines);
+
+    // A second double-bit error leaves the log as it was
+    line = make_line(3'd3, 8'd90, 29'h600);
+    reg_write_value(slice_reg(3, 3), inject_word(48, 50, 1'b1, 1'b1));
+    send_update(line, UPD_FILL_S, 1, 1'b0);
+    wait_quiet();
+    model.mark_bad(line);
+    send_probe(line, 1'b0, id);
+    wait_quiet();
+    reg_expect(slice_reg(3, 2), 32'h8000_0000 | 32'd77, "DBE_LOG after a second error");
+    finish_run();
+  endtask
+
+  task automatic test_reset_core();
+    bit [39:0] owned;
+    int open_at_reset;
+    int first_id;
+    int second_id;
+    power_on();
+    fill_pool(3, 10);
+    start_mixed_traffic(40, 50);
+    wait_cycles(700);
+
+    // Core reset alone, in the middle of traffic; probes open now are never answered
+    fast_grant = 1'b1;
+    open_at_reset = model.open_probe_count();
+    $display("%0d socket probes open when rst_n asserts", open_at_reset);
+    if (open_at_reset == 0) bench_error("no socket probe was open when rst_n asserted");
+    pulse_core_reset(40);
+    stop_traffic();
+    owned = make_line(3'd3, 8'd50, 29'h77);
+    send_update(owned, UPD_FILL_E, 1, 1'b1);
+    send_probe(miss_line(0), 1'b0, first_id);
+    send_probe(owned, 1'b0, second_id);
+    wait_ready();
+    if (first_prb_accept != first_prb_ready)
+      bench_error($sformatf("first probe after reset taken at cycle %0d, ready rose at %0d", first_prb_accept, first_prb_ready));
+    if (first_upd_accept[3] != first_upd_ready[3])
+      bench_error($sformatf("first update after reset taken at cycle %0d, ready rose at %0d", first_upd_accept[3], first_upd_ready[3]));
+    wait_quiet();
+    reg_expect(8'h03, 32'd2, "PROBES_IN after core reset");
+    reg_expect(8'h04, 32'd2, "RESPONSES_OUT after core reset");
+
+    start_mixed_traffic(40, 50);
+    wait_cycles(800);
+    stop_traffic();
+    wait_quiet();
+    sweep_pool();
+    finish_run();
+  endtask
+
+  task automatic test_reset_reg();
+    bit [31:0] value;
+    realtime released;
+    int waited;
+    power_on();
+    fill_pool(2, 8);
+    start_mixed_traffic(20, 30);
+    reg_write_value(8'h02, 32'h1234_5678);
+    reg_expect(8'h02, 32'h1234_5678, "SCRATCH");
+
+    // Register reset alone: before the acknowledge, then while it is high
+    for (int phase = 0; phase < 2; phase++) begin
+      @(negedge clk_reg);
+      reg_write = 1'b0;
+      reg_addr = 8'h00;
+      reg_req = 1'b1;
+      waited = 0;
+      if (phase == 1) while (!reg_ack && waited < 200) begin
+        @(negedge clk_reg);
+        waited++;
+      end
+      @(negedge clk_reg);
+      #2;
+      rst_reg_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (6) @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      reg_expect(8'h00, ID_VALUE, "ID in the first access after rst_reg_n");
+      reg_expect(8'h01, STATUS_READY, "STATUS after rst_reg_n");
+    end
+
+    // Core reset alone while a read waits at several phases of the handshake
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        begin
+          reg_access(1'b0, 8'h00, 32'h0, value, 2000);
+          $display("ID read with rst_n pulsed %0d ns after the request: acknowledged after %0d clk_reg cycles",
+                   offset * 13 + 1, reg_wait_last);
+          if (value != ID_VALUE) bench_error($sformatf("ID read across rst_n returned %08h", value));
+        end
+        begin
+          @(posedge reg_req);
+          #(offset * 13.0 + 1.0);
+          rst_n = 1'b0;
+          wait_cycles(30);
+          rst_n = 1'b1;
+        end
+      join
+      wait_ready();
+    end
+    // A read requested during a long core reset waits for its end
+    fork
+      begin
+        reg_access(1'b0, 8'h00, 32'h0, value, 2000);
+        if (value != ID_VALUE) bench_error($sformatf("ID read during rst_n returned %08h", value));
+      end
+      begin
+        rst_n = 1'b0;
+        wait_cycles(300);
+        released = $realtime;
+        rst_n = 1'b1;
+      end
+    join
+    if (reg_ack_time < released)
+      bench_error($sformatf("a register access was acknowledged at %0.1f ns while rst_n was asserted until %0.1f ns", reg_ack_time, released));
+    wait_ready();
+    reg_expect(8'h00, ID_VALUE, "ID after the core resets");
+    wait_cycles(300);
+    finish_run();
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] status;
+    bit [31:0] value;
+    int ptt;
+    bit [31:0] patterns[5] = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h0000_0001, 32'h8000_0000, 32'h0};
+    bit [7:0] spine_unlisted[6] = '{8'h05, 8'h06, 8'h0F, 8'h10, 8'h40, 8'h7F};
+    int slice_unlisted[4] = '{5, 6, 9, 15};
+    power_on();
+    fill_pool(2, 8);
+
+    // Spine registers after reset
+    reg_expect(8'h00, ID_VALUE, "ID");
+    reg_expect(8'h01, STATUS_READY, "STATUS");
+    reg_expect(8'h02, 32'h0, "SCRATCH");
+    reg_expect(8'h03, 32'h0, "PROBES_IN");
+    reg_expect(8'h04, 32'h0, "RESPONSES_OUT");
+    foreach (patterns[i]) begin
+      reg_write_value(8'h02, patterns[i]);
+      reg_expect(8'h02, patterns[i], "SCRATCH");
+    end
+    reg_write_value(8'h00, 32'h0);
+    reg_expect(8'h00, ID_VALUE, "ID after a write");
+    reg_write_value(8'h03, 32'h55);
+    reg_expect(8'h03, 32'h0, "PROBES_IN after a write");
+    reg_write_value(8'h05, 32'hFFFF_FFFF);
+    foreach (spine_unlisted[i]) reg_expect(spine_unlisted[i], 32'h0, "unlisted spine address");
+
+    // Slice registers
+    reg_read(slice_reg(0, 0), status);
+    ptt = int'(status[20:16]);
+    if (ptt < 12 || ptt > 24) bench_error($sformatf("SLICE_STATUS reports %0d table entries", ptt));
+    for (int s = 0; s < 8; s++) begin
+      // Assumption: bits of a listed register that carry no field read zero
+      reg_expect(slice_reg(s, 0), 32'(ptt << 16) | 32'h8 | 32'(s), "SLICE_STATUS");
+      reg_expect(slice_reg(s, 1), 32'h0, "SBE_COUNT");
+      reg_expect(slice_reg(s, 2), 32'h0, "DBE_LOG");
+      reg_expect(slice_reg(s, 3), 32'h0, "ECC_INJECT");
+      reg_expect(slice_reg(s, 4), 32'h0, "PROBES_DONE");
+      reg_write_value(slice_reg(s, 6), 32'hFFFF_FFFF);
+      foreach (slice_unlisted[i]) reg_expect(slice_reg(s, slice_unlisted[i]), 32'h0, "unlisted slice address");
+      value = 32'h3000 | 32'((s + 10) << 6) | 32'(s + 20);
+      reg_write_value(slice_reg(s, 3), value);
+      reg_expect(slice_reg(s, 3), value, "ECC_INJECT unarmed");
+      reg_write_value(slice_reg(s, 3), 32'h0);
+      reg_write_value(slice_reg(s, 0), 32'hFFFF_FFFF);
+      reg_expect(slice_reg(s, 0), 32'(ptt << 16) | 32'h8 | 32'(s), "SLICE_STATUS after a write");
+    end
+
+    // Counters after traffic
+    start_mixed_traffic(25, 40);
+    wait_cycles(1500);
+    stop_traffic();
+    wait_quiet();
+    reg_expect(8'h03, 32'(probes_in), "PROBES_IN");
+    reg_expect(8'h04, 32'(responses_out), "RESPONSES_OUT");
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(slice_reg(s, 4), 32'(slice_done[s]), "PROBES_DONE");
+      reg_expect(slice_reg(s, 0), 32'(ptt << 16) | 32'h8 | 32'(s), "SLICE_STATUS when idle");
+    end
+    finish_run();
+  endtask
+
+  task automatic test_starve();
+    bit [39:0] owned;
+    longint released;
+    longint answered;
+    int id;
+    // Assumption: 64 cycles stands for the bounded wait; the stream runs 600
+    int bound = 64;
+    power_on();
+    owned = make_line(3'd4, 8'd9, 29'h77);
+    send_update(owned, UPD_FILL_E, 3, 1'b1);
+    wait_quiet();
+
+    hold_answers[4] = 1'b1;
+    send_probe(owned, 1'b0, id);
+    wait_cycles(40);
+    probe_stream = 1'b1;
+    stream_misses = 1'b1;
+    probe_stream_slice = 4;
+    wait_cycles(100);
+
+    // Completion and updates must get through while the stream continues
+    hold_answers[4] = 1'b0;
+    released = cycle;
+    for (int k = 0; k < 8; k++) send_update(make_line(3'd4, 8'(100 + k), 29'h90), UPD_FILL_S, k, 1'b0);
+    while (id_busy.exists(id) && cycle < released + 600) wait_cycles(1);
+    answered = cycle;
+    $display("completion response %0d cycles after the answers were released, update wait at most %0d cycles",
+             answered - released, upd_wait_max[4]);
+    if (answered - released > bound)
+      bench_error($sformatf("completion held %0d cycles by a probe stream", answered - released));
+    wait_cycles(200);
+    if (upd_wait_max[4] > bound) bench_error($sformatf("an update waited %0d cycles behind a probe stream", upd_wait_max[4]));
+    probe_stream = 1'b0;
+    wait_quiet();
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    int phase_cycles;
+    void'($urandom(seed));
+    power_on();
+    fill_pool(1 + $urandom_range(2), 9 + $urandom_range(4));
+    answer_delay_max = $urandom_range(12);
+    take_delay_max = $urandom_range(4);
+    credit_delay_max = 1 + $urandom_range(6);
+    inv_pct = 20 + $urandom_range(40);
+    register_reader_on = 1'b1;
+    fork
+      register_reader();
+    join_none
+    for (int phase = 0; phase < 4; phase++) begin
+      start_mixed_traffic(10 + $urandom_range(50), 20 + $urandom_range(60));
+      stall_pct = $urandom_range(2) == 0 ? 0 : $urandom_range(40);
+      phase_cycles = 500 + $urandom_range(300);
+      if (phase == 2) begin
+        probe_stream = 1'b1;
+        stream_misses = 1'b0;
+        probe_stream_slice = -1;
+      end
+      wait_cycles(phase_cycles);
+      probe_stream = 1'b0;
+    end
+    register_reader_on = 1'b0;
+    stop_traffic();
+    wait_quiet();
+    sweep_pool();
+    finish_run();
+  endtask
+
+  // Watchdog
+  initial begin
+    #70000;
+    if (!finished) begin
+      bench_error("watchdog: run did not finish");
+      end_run();
+    end
+  end
+
+  initial begin
+    case (test_name)
+      "workload":   test_workload();
+      "streams":    test_streams();
+      "races":      test_races();
+      "full":       test_full();
+      "ecc":        test_ecc();
+      "reset_core": test_reset_core();
+      "reset_reg":  test_reset_reg();
+      "regs":       test_regs();
+      "starve":     test_starve();
+      "random":     test_random();
+      default: begin
+        bench_error($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+  end
+
+endmodule
