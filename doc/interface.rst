@@ -108,9 +108,9 @@ The ``cluN_`` group is repeated for N = 0 to 7 and belongs to slice N.
      - scan shift enable; 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 52, 52
-     - scan chains: 0 to 3 in the spine, then six for each slice (slice N
-       has chains 4 + 6N to 9 + 6N)
+     - 68, 68
+     - scan chains: 0 to 3 in the spine, then eight for each slice (slice N
+       has chains 4 + 8N to 11 + 8N)
 
 Message formats
 ---------------

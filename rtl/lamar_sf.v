@@ -104,9 +104,9 @@ module lamar_sf (
     input  wire        test_mode,
     input  wire        scan_en,
     // verilator lint_off UNUSEDSIGNAL
-    input  wire [51:0] scan_in,
+    input  wire [67:0] scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output wire [51:0] scan_out
+    output wire [67:0] scan_out
 );
 
     // Core reset
@@ -474,8 +474,8 @@ module lamar_sf (
         .slice_id       (3'd0),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[9:4]),
-        .scan_out       (scan_out[9:4])
+        .scan_in        (scan_in[11:4]),
+        .scan_out       (scan_out[11:4])
     );
 
     assign clu0_upd_ready  = clu0_upd_ready_raw && core_rst_n;
@@ -513,8 +513,8 @@ module lamar_sf (
         .slice_id       (3'd1),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[15:10]),
-        .scan_out       (scan_out[15:10])
+        .scan_in        (scan_in[19:12]),
+        .scan_out       (scan_out[19:12])
     );
 
     assign clu1_upd_ready  = clu1_upd_ready_raw && core_rst_n;
@@ -552,8 +552,8 @@ module lamar_sf (
         .slice_id       (3'd2),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[21:16]),
-        .scan_out       (scan_out[21:16])
+        .scan_in        (scan_in[27:20]),
+        .scan_out       (scan_out[27:20])
     );
 
     assign clu2_upd_ready  = clu2_upd_ready_raw && core_rst_n;
@@ -591,8 +591,8 @@ module lamar_sf (
         .slice_id       (3'd3),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[27:22]),
-        .scan_out       (scan_out[27:22])
+        .scan_in        (scan_in[35:28]),
+        .scan_out       (scan_out[35:28])
     );
 
     assign clu3_upd_ready  = clu3_upd_ready_raw && core_rst_n;
@@ -630,8 +630,8 @@ module lamar_sf (
         .slice_id       (3'd4),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[33:28]),
-        .scan_out       (scan_out[33:28])
+        .scan_in        (scan_in[43:36]),
+        .scan_out       (scan_out[43:36])
     );
 
     assign clu4_upd_ready  = clu4_upd_ready_raw && core_rst_n;
@@ -669,8 +669,8 @@ module lamar_sf (
         .slice_id       (3'd5),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[39:34]),
-        .scan_out       (scan_out[39:34])
+        .scan_in        (scan_in[51:44]),
+        .scan_out       (scan_out[51:44])
     );
 
     assign clu5_upd_ready  = clu5_upd_ready_raw && core_rst_n;
@@ -708,8 +708,8 @@ module lamar_sf (
         .slice_id       (3'd6),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[45:40]),
-        .scan_out       (scan_out[45:40])
+        .scan_in        (scan_in[59:52]),
+        .scan_out       (scan_out[59:52])
     );
 
     assign clu6_upd_ready  = clu6_upd_ready_raw && core_rst_n;
@@ -747,8 +747,8 @@ module lamar_sf (
         .slice_id       (3'd7),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[51:46]),
-        .scan_out       (scan_out[51:46])
+        .scan_in        (scan_in[67:60]),
+        .scan_out       (scan_out[67:60])
     );
 
     assign clu7_upd_ready  = clu7_upd_ready_raw && core_rst_n;

@@ -40,10 +40,10 @@ module lamar_sf_slice #(
     input  wire        test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     // Scan chains are stitched after synthesis, so these have no load in RTL
-    input  wire [5:0]  scan_in,
+    input  wire [7:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        scan_en,
-    output wire [5:0]  scan_out
+    output wire [7:0]  scan_out
 );
 
     // Reset retimed at the boundary, so its fan-out to every flop gets a
@@ -56,7 +56,7 @@ module lamar_sf_slice #(
 
     wire rst_n = test_mode ? spn_rst_n : spn_rst_n_q;
 
-    assign scan_out = 6'd0;
+    assign scan_out = 8'd0;
 
     reg [2:0] slice_id_q;
 
