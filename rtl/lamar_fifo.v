@@ -70,17 +70,13 @@ module lamar_fifo #(
             // Entry word; the gate is its load enable
             lamar_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (entry_load || !rst_n),
+                .enable      (entry_load),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                if (!rst_n) begin
-                    word_q <= {WIDTH{1'b0}};
-                end else begin
-                    word_q <= push_data;
-                end
+                word_q <= push_data;
             end
 
             assign storage[entry*WIDTH +: WIDTH] = word_q;

@@ -150,23 +150,23 @@ module lamar_slice_decide #(
     always @(posedge clk) begin
         if (!rst_n) begin
             s1_valid    <= 1'b0;
-            s1_payload  <= 51'd0;
-            s1_index    <= 5'd0;
-            s1_slot_q   <= 3'd0;
             s1_replay   <= 1'b0;
             s1_new      <= 1'b0;
             s1_reserved <= 1'b0;
             s1_read     <= 1'b0;
         end else begin
             s1_valid    <= issue_valid;
-            s1_payload  <= issue_payload;
-            s1_index    <= issue_index;
-            s1_slot_q   <= issue_slot;
             s1_replay   <= issue_replay;
             s1_new      <= issue_valid && issue_new;
             s1_reserved <= issue_valid && issue_reserved;
             s1_read     <= issue_read;
         end
+    end
+
+    always @(posedge clk) begin
+        s1_payload <= issue_payload;
+        s1_index   <= issue_index;
+        s1_slot_q  <= issue_slot;
     end
 
     assign s1_valid_out = s1_valid;
@@ -187,23 +187,23 @@ module lamar_slice_decide #(
     always @(posedge clk) begin
         if (!rst_n) begin
             s2_valid    <= 1'b0;
-            s2_payload  <= 51'd0;
-            s2_index_q  <= 5'd0;
-            s2_slot_q   <= 3'd0;
             s2_replay   <= 1'b0;
             s2_new      <= 1'b0;
             s2_reserved <= 1'b0;
             s2_read     <= 1'b0;
         end else begin
             s2_valid    <= s1_valid;
-            s2_payload  <= s1_payload;
-            s2_index_q  <= s1_index;
-            s2_slot_q   <= s1_slot_q;
             s2_replay   <= s1_replay;
             s2_new      <= s1_new;
             s2_reserved <= s1_reserved;
             s2_read     <= s1_read;
         end
+    end
+
+    always @(posedge clk) begin
+        s2_payload <= s1_payload;
+        s2_index_q <= s1_index;
+        s2_slot_q  <= s1_slot_q;
     end
 
     assign s2_new_op    = s2_new;
@@ -307,88 +307,67 @@ module lamar_slice_decide #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            s3_valid            <= 1'b0;
-            s3_payload          <= 51'd0;
-            s3_index            <= 5'd0;
-            s3_slot             <= 3'd0;
-            s3_replay_op        <= 1'b0;
-            s3_new              <= 1'b0;
-            s3_reserved         <= 1'b0;
-            s3_read             <= 1'b0;
-            s3_write            <= 1'b0;
-            s3_write_way        <= 3'd0;
-            s3_chosen_select    <= 8'd0;
-            s3_take_tag         <= 1'b0;
-            s3_keep_mask        <= 1'b0;
-            s3_add_mask         <= 16'd0;
-            s3_clear_mask       <= 16'd0;
-            s3_keep_state       <= 1'b0;
-            s3_state_value      <= 2'd0;
-            s3_empty_to_invalid <= 1'b0;
-            s3_alloc            <= 1'b0;
-            s3_alloc_binv       <= 1'b0;
-            s3_advance          <= 1'b0;
-            s3_alloc_index      <= 5'd0;
-            s3_alloc_kind       <= 2'd0;
-            s3_alloc_broadcast  <= 1'b0;
-            s3_retire           <= 1'b0;
-            s3_replay_push      <= 1'b0;
-            s3_waits_entry      <= 1'b0;
-            s3_dep              <= 8'd0;
-            s3_blocker          <= {PTT_ENTRIES{1'b0}};
-            s3_response         <= 1'b0;
-            s3_result           <= 2'd0;
-            s3_kept             <= 1'b0;
-            s3_broadcast        <= 1'b0;
-            s3_single_error     <= 8'd0;
-            s3_bad              <= 8'd0;
+            s3_valid       <= 1'b0;
+            s3_replay_op   <= 1'b0;
+            s3_new         <= 1'b0;
+            s3_reserved    <= 1'b0;
+            s3_read        <= 1'b0;
+            s3_write       <= 1'b0;
+            s3_alloc       <= 1'b0;
+            s3_advance     <= 1'b0;
+            s3_retire      <= 1'b0;
+            s3_replay_push <= 1'b0;
+            s3_response    <= 1'b0;
         end else begin
-            s3_valid            <= s2_valid;
-            s3_payload          <= s2_payload;
-            s3_index            <= s2_index_q;
-            s3_slot             <= s2_slot_q;
-            s3_replay_op        <= s2_valid && s2_replay;
-            s3_new              <= s2_new;
-            s3_reserved         <= s2_reserved;
-            s3_read             <= s2_read;
-
-            // Word build
-            s3_write            <= act && (fill_hit || fill_new || evict_hit || comp_write);
-            s3_write_way        <= chosen_way;
-            s3_chosen_select    <= any_hit ? way_hit : (8'd1 << victim_way);
-            s3_take_tag         <= fill_new;
-            s3_keep_mask        <= fill_hit || evict_hit;
-            s3_add_mask         <= is_fill ? core_bit : (comp_shr ? comp_kept : 16'd0);
-            s3_clear_mask       <= is_evict ? core_bit : 16'd0;
-            s3_keep_state       <= (fill_hit && !fill_owned) || evict_hit;
-            s3_state_value      <= is_fill ? (fill_owned ? STATE_OWNED : STATE_SHARED) :
-                                   (comp_shr && kept_any) ? STATE_SHARED :
-                                   STATE_INVALID;
-            s3_empty_to_invalid <= evict_hit;
-
-            // Table
-            s3_alloc            <= act && need_entry;
-            s3_alloc_binv       <= fill_victim;
-            s3_advance          <= act && fill_victim;
-            s3_alloc_index      <= ptt_free_index;
-            s3_alloc_kind       <= is_probe ? {1'b0, probe_inv} : KIND_BINV;
-            s3_alloc_broadcast  <= is_probe && any_bad;
-            s3_retire           <= s2_valid && is_completion;
-
-            // Replay queue
-            s3_replay_push      <= to_replay;
-            s3_waits_entry      <= !pending;
-            s3_dep              <= replay_dep;
-            s3_blocker          <= ptt_match_vector;
-
-            // Response and error counts
-            s3_response         <= act && (probe_miss || probe_clean || (is_completion && !comp_binv));
-            s3_result           <= response_result;
-            s3_kept             <= response_kept;
-            s3_broadcast        <= response_broadcast;
-            s3_single_error     <= way_single_error;
-            s3_bad              <= way_bad;
+            s3_valid       <= s2_valid;
+            s3_replay_op   <= s2_valid && s2_replay;
+            s3_new         <= s2_new;
+            s3_reserved    <= s2_reserved;
+            s3_read        <= s2_read;
+            s3_write       <= act && (fill_hit || fill_new || evict_hit || comp_write);
+            s3_alloc       <= act && need_entry;
+            s3_advance     <= act && fill_victim;
+            s3_retire      <= s2_valid && is_completion;
+            s3_replay_push <= to_replay;
+            s3_response    <= act && (probe_miss || probe_clean || (is_completion && !comp_binv));
         end
+    end
+
+    always @(posedge clk) begin
+        s3_payload          <= s2_payload;
+        s3_index            <= s2_index_q;
+        s3_slot             <= s2_slot_q;
+
+        // Word build
+        s3_write_way        <= chosen_way;
+        s3_chosen_select    <= any_hit ? way_hit : (8'd1 << victim_way);
+        s3_take_tag         <= fill_new;
+        s3_keep_mask        <= fill_hit || evict_hit;
+        s3_add_mask         <= is_fill ? core_bit : (comp_shr ? comp_kept : 16'd0);
+        s3_clear_mask       <= is_evict ? core_bit : 16'd0;
+        s3_keep_state       <= (fill_hit && !fill_owned) || evict_hit;
+        s3_state_value      <= is_fill ? (fill_owned ? STATE_OWNED : STATE_SHARED) :
+                               (comp_shr && kept_any) ? STATE_SHARED :
+                               STATE_INVALID;
+        s3_empty_to_invalid <= evict_hit;
+
+        // Table
+        s3_alloc_binv       <= fill_victim;
+        s3_alloc_index      <= ptt_free_index;
+        s3_alloc_kind       <= is_probe ? {1'b0, probe_inv} : KIND_BINV;
+        s3_alloc_broadcast  <= is_probe && any_bad;
+
+        // Replay queue
+        s3_waits_entry      <= !pending;
+        s3_dep              <= replay_dep;
+        s3_blocker          <= ptt_match_vector;
+
+        // Response and error counts
+        s3_result           <= response_result;
+        s3_kept             <= response_kept;
+        s3_broadcast        <= response_broadcast;
+        s3_single_error     <= way_single_error;
+        s3_bad              <= way_bad;
     end
 
     // Replacement pointer, advanced by every fill that replaces a valid entry

@@ -218,11 +218,7 @@ module lamar_slice_half (
             // S2 stage register; an operation that skipped its read takes
             // the words of the operation ahead of it after bypass
             always @(posedge clk) begin
-                if (!rst_n) begin
-                    s2_entry[way]        <= 55'd0;
-                    s2_single_error[way] <= 1'b0;
-                    s2_bad[way]          <= 1'b0;
-                end else if (s1_skip) begin
+                if (s1_skip) begin
                     s2_entry[way]        <= current[way];
                     s2_single_error[way] <= current_single_error[way];
                     s2_bad[way]          <= current_bad[way];
@@ -245,25 +241,15 @@ module lamar_slice_half (
 
             // S3 stage register
             always @(posedge clk) begin
-                if (!rst_n) begin
-                    s3_entry[way]        <= 55'd0;
-                    s3_single_error[way] <= 1'b0;
-                    s3_bad[way]          <= 1'b0;
-                end else begin
-                    s3_entry[way]        <= current[way];
-                    s3_single_error[way] <= current_single_error[way];
-                    s3_bad[way]          <= current_bad[way];
-                end
+                s3_entry[way]        <= current[way];
+                s3_single_error[way] <= current_single_error[way];
+                s3_bad[way]          <= current_bad[way];
             end
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            s3_set <= 8'd0;
-        end else begin
-            s3_set <= s2_set;
-        end
+        s3_set <= s2_set;
     end
 
     // S0 holds its reads while a post would find its buffer full

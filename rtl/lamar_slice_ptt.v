@@ -86,11 +86,13 @@ module lamar_slice_ptt #(
     always @(posedge clk) begin
         if (!rst_n) begin
             answer_in_valid <= 1'b0;
-            answer_in       <= 12'd0;
         end else begin
             answer_in_valid <= clu_rsp_valid;
-            answer_in       <= clu_rsp_data[11:0];
         end
+    end
+
+    always @(posedge clk) begin
+        answer_in <= clu_rsp_data[11:0];
     end
 
     wire        answer_empty;
@@ -199,23 +201,16 @@ module lamar_slice_ptt #(
             // Fields fixed at allocation; the gate is their load enable
             lamar_clock_gate u_alloc_gate (
                 .clk         (clk),
-                .enable      (entry_alloc || !rst_n),
+                .enable      (entry_alloc),
                 .test_enable (scan_en),
                 .gated_clk   (alloc_clk)
             );
 
             always @(posedge alloc_clk) begin
-                if (!rst_n) begin
-                    line_q      <= 37'd0;
-                    kind_q      <= 2'd0;
-                    broadcast_q <= 1'b0;
-                    id_q        <= 10'd0;
-                end else begin
-                    line_q      <= alloc_line;
-                    kind_q      <= alloc_kind;
-                    broadcast_q <= alloc_broadcast;
-                    id_q        <= alloc_id;
-                end
+                line_q      <= alloc_line;
+                kind_q      <= alloc_kind;
+                broadcast_q <= alloc_broadcast;
+                id_q        <= alloc_id;
             end
 
             // Progress of the entry
@@ -228,21 +223,13 @@ module lamar_slice_ptt #(
 
             always @(posedge entry_clk) begin
                 if (!rst_n) begin
-                    valid_q     <= 1'b0;
-                    waiting_q   <= 16'd0;
-                    kept_q      <= 16'd0;
-                    clean_q     <= 1'b0;
-                    dirty_q     <= 1'b0;
-                    sent_q      <= 1'b0;
-                    issued_q    <= 1'b0;
+                    valid_q  <= 1'b0;
+                    sent_q   <= 1'b0;
+                    issued_q <= 1'b0;
                 end else if (entry_alloc) begin
-                    valid_q     <= 1'b1;
-                    waiting_q   <= alloc_mask;
-                    kept_q      <= 16'd0;
-                    clean_q     <= 1'b0;
-                    dirty_q     <= 1'b0;
-                    sent_q      <= 1'b0;
-                    issued_q    <= 1'b0;
+                    valid_q  <= 1'b1;
+                    sent_q   <= 1'b0;
+                    issued_q <= 1'b0;
                 end else begin
                     if (entry_retire) begin
                         valid_q <= 1'b0;
@@ -253,17 +240,26 @@ module lamar_slice_ptt #(
                     if (entry_issue) begin
                         issued_q <= 1'b1;
                     end
-                    if (entry_answer) begin
-                        waiting_q <= waiting_q & ~answer_core;
-                        if (answer_kept && kind_q == KIND_SHR) begin
-                            kept_q <= kept_q | answer_core;
-                        end
-                        if (answer_clean) begin
-                            clean_q <= 1'b1;
-                        end
-                        if (answer_dirty) begin
-                            dirty_q <= 1'b1;
-                        end
+                end
+            end
+
+            // Answer merge
+            always @(posedge entry_clk) begin
+                if (entry_alloc) begin
+                    waiting_q <= alloc_mask;
+                    kept_q    <= 16'd0;
+                    clean_q   <= 1'b0;
+                    dirty_q   <= 1'b0;
+                end else if (entry_answer) begin
+                    waiting_q <= waiting_q & ~answer_core;
+                    if (answer_kept && kind_q == KIND_SHR) begin
+                        kept_q <= kept_q | answer_core;
+                    end
+                    if (answer_clean) begin
+                        clean_q <= 1'b1;
+                    end
+                    if (answer_dirty) begin
+                        dirty_q <= 1'b1;
                     end
                 end
             end
@@ -297,14 +293,16 @@ module lamar_slice_ptt #(
             probe_credit_in <= 1'b0;
             probe_credits   <= 4'd0;
             clu_prb_valid   <= 1'b0;
-            clu_prb_data    <= 64'd0;
         end else begin
             probe_credit_in <= clu_prb_credit;
             probe_credits   <= probe_credits + {3'd0, probe_credit_in} - {3'd0, send};
             clu_prb_valid   <= send;
-            if (send) begin
-                clu_prb_data <= {1'b0, send_index, send_kind, send_mask, send_line, send_low};
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (send) begin
+            clu_prb_data <= {1'b0, send_index, send_kind, send_mask, send_line, send_low};
         end
     end
 

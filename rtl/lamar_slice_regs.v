@@ -50,16 +50,16 @@ module lamar_slice_regs #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            request       <= 1'b0;
-            request_write <= 1'b0;
-            request_addr  <= 4'd0;
-            request_wdata <= 15'd0;
+            request <= 1'b0;
         end else begin
-            request       <= spn_reg_valid;
-            request_write <= spn_reg_write;
-            request_addr  <= spn_reg_addr;
-            request_wdata <= spn_reg_wdata[14:0];
+            request <= spn_reg_valid;
         end
+    end
+
+    always @(posedge clk) begin
+        request_write <= spn_reg_write;
+        request_addr  <= spn_reg_addr;
+        request_wdata <= spn_reg_wdata[14:0];
     end
 
     // Counters and logs

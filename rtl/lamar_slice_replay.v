@@ -106,17 +106,13 @@ module lamar_slice_replay #(
             // Payload, written once per arrival; the gate is its load enable
             lamar_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (slot_load || !rst_n),
+                .enable      (slot_load),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
 
             always @(posedge slot_clk) begin
-                if (!rst_n) begin
-                    payload_q <= 51'd0;
-                end else begin
-                    payload_q <= s3_payload;
-                end
+                payload_q <= s3_payload;
             end
 
             assign payload_chain[slot + 1] = payload_chain[slot] | ({51{oldest_vector[slot]}} & payload_q);

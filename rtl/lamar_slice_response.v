@@ -70,15 +70,17 @@ module lamar_slice_response (
             credits       <= 3'd0;
             credit_in     <= 1'b0;
             spn_rsp_valid <= 1'b0;
-            spn_rsp_data  <= 24'd0;
         end else begin
             reserved      <= reserved + {2'd0, reserve} - {2'd0, release_slot};
             credit_in     <= spn_rsp_credit;
             credits       <= credits + {2'd0, credit_in} - {2'd0, sent};
             spn_rsp_valid <= sent;
-            if (sent) begin
-                spn_rsp_data <= {7'd0, slice_id, out_data};
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sent) begin
+            spn_rsp_data <= {7'd0, slice_id, out_data};
         end
     end
 

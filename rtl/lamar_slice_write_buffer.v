@@ -103,21 +103,15 @@ module lamar_slice_write_buffer (
 
             lamar_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (slot_load || !rst_n),
+                .enable      (slot_load),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
 
             always @(posedge slot_clk) begin
-                if (!rst_n) begin
-                    set_q  <= 8'd0;
-                    word_q <= 110'd0;
-                    bad_q  <= 2'b00;
-                end else begin
-                    set_q  <= post_set;
-                    word_q <= post_word;
-                    bad_q  <= post_bad;
-                end
+                set_q  <= post_set;
+                word_q <= post_word;
+                bad_q  <= post_bad;
             end
 
             assign slot_set[slot]  = set_q;
@@ -139,7 +133,7 @@ module lamar_slice_write_buffer (
 
     lamar_clock_gate u_drain1_gate (
         .clk         (clk),
-        .enable      (drain || !rst_n),
+        .enable      (drain),
         .test_enable (scan_en),
         .gated_clk   (drain1_clk)
     );
@@ -153,15 +147,9 @@ module lamar_slice_write_buffer (
     end
 
     always @(posedge drain1_clk) begin
-        if (!rst_n) begin
-            drain1_set  <= 8'd0;
-            drain1_word <= 110'd0;
-            drain1_bad  <= 2'b00;
-        end else begin
-            drain1_set  <= slot_set[drain_slot];
-            drain1_word <= slot_word[drain_slot];
-            drain1_bad  <= slot_bad[drain_slot];
-        end
+        drain1_set  <= slot_set[drain_slot];
+        drain1_word <= slot_word[drain_slot];
+        drain1_bad  <= slot_bad[drain_slot];
     end
 
     // Bypass: buffer, then the previous drain. S0 drives the SRAM address

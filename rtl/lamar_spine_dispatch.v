@@ -53,9 +53,7 @@ module lamar_spine_dispatch (
             end
 
             always @(posedge clk) begin
-                if (!rst_n) begin
-                    probe_data[n*51 +: 51] <= 51'd0;
-                end else if (dispatch_take[n]) begin
+                if (dispatch_take[n]) begin
                     probe_data[n*51 +: 51] <= candidate_data[n*51 +: 51];
                 end
             end

@@ -31,9 +31,7 @@ module lamar_spine_fifo #(
             reg [WIDTH-1:0] value;
 
             always @(posedge clk) begin
-                if (!rst_n) begin
-                    value <= {WIDTH{1'b0}};
-                end else if (push && write_index == SLOT) begin
+                if (push && write_index == SLOT) begin
                     value <= push_data;
                 end
             end

@@ -35,9 +35,7 @@ module lamar_spine_ingress (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            port_data <= 51'd0;
-        end else if (probe_accepted) begin
+        if (probe_accepted) begin
             port_data <= sock_prb_data;
         end
     end

@@ -113,11 +113,7 @@ module lamar_spine_reg_engine (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            slice_reg_write <= 1'b0;
-            slice_reg_addr  <= 4'd0;
-            slice_reg_wdata <= 32'd0;
-        end else if (start && slice_space) begin
+        if (start && slice_space) begin
             slice_reg_write <= access_write;
             slice_reg_addr  <= access_addr[3:0];
             slice_reg_wdata <= access_wdata;

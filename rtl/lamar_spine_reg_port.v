@@ -64,11 +64,7 @@ module lamar_spine_reg_port (
     end
 
     always @(posedge clk_reg) begin
-        if (!reg_rst_n) begin
-            access_write <= 1'b0;
-            access_addr  <= 8'd0;
-            access_wdata <= 32'd0;
-        end else if (request_start) begin
+        if (request_start) begin
             access_write <= reg_write;
             access_addr  <= reg_addr;
             access_wdata <= reg_wdata;

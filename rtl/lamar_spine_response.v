@@ -133,9 +133,7 @@ module lamar_spine_response (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            sock_rsp_data <= 17'd0;
-        end else if (socket_pop) begin
+        if (socket_pop) begin
             sock_rsp_data <= socket_head;
         end
     end

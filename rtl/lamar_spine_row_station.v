@@ -92,33 +92,25 @@ module lamar_spine_row_station (
 
     // Probe and response data
     always @(posedge clk) begin
-        if (!rst_n) begin
-            west_spn_prb_data <= 51'd0;
-        end else if (west_probe_valid) begin
+        if (west_probe_valid) begin
             west_spn_prb_data <= west_probe_data;
         end
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            east_spn_prb_data <= 51'd0;
-        end else if (east_probe_valid) begin
+        if (east_probe_valid) begin
             east_spn_prb_data <= east_probe_data;
         end
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            west_response_data <= 17'd0;
-        end else if (west_spn_rsp_valid) begin
+        if (west_spn_rsp_valid) begin
             west_response_data <= west_spn_rsp_data;
         end
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            east_response_data <= 17'd0;
-        end else if (east_spn_rsp_valid) begin
+        if (east_spn_rsp_valid) begin
             east_response_data <= east_spn_rsp_data;
         end
     end
@@ -126,11 +118,7 @@ module lamar_spine_row_station (
     // Register access. Only one access is in flight at a time, so one return
     // register serves both slices.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            spn_reg_write <= 1'b0;
-            spn_reg_addr  <= 4'd0;
-            spn_reg_wdata <= 32'd0;
-        end else if (west_reg_valid || east_reg_valid) begin
+        if (west_reg_valid || east_reg_valid) begin
             spn_reg_write <= reg_write;
             spn_reg_addr  <= reg_addr;
             spn_reg_wdata <= reg_wdata;
@@ -138,9 +126,7 @@ module lamar_spine_row_station (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            reg_rdata <= 32'd0;
-        end else if (west_spn_reg_done) begin
+        if (west_spn_reg_done) begin
             reg_rdata <= west_spn_reg_rdata;
         end else if (east_spn_reg_done) begin
             reg_rdata <= east_spn_reg_rdata;
