@@ -108,9 +108,9 @@ The ``cluN_`` group is repeated for N = 0 to 7 and belongs to slice N.
      - scan shift enable; 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 68, 68
-     - scan chains: 0 to 3 in the spine, then eight for each slice (slice N
-       has chains 4 + 8N to 11 + 8N)
+     - 70, 70
+     - scan chains: 0 to 5 in the spine (5 on ``clk_reg``), then eight for
+       each slice (slice N has chains 6 + 8N to 13 + 8N)
 
 Message formats
 ---------------

@@ -104,9 +104,9 @@ module lamar_sf (
     input  wire        test_mode,
     input  wire        scan_en,
     // verilator lint_off UNUSEDSIGNAL
-    input  wire [67:0] scan_in,
+    input  wire [69:0] scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output wire [67:0] scan_out
+    output wire [69:0] scan_out
 );
 
     // Core reset
@@ -118,6 +118,31 @@ module lamar_sf (
         .test_mode   (test_mode),
         .sync_rst_n  (core_rst_n)
     );
+
+    // Output gates. Each port group has a reset synchroniser of its own
+    // beside it, so the gated ready, valid and credit outputs fall in the
+    // cycle rst_n asserts without hanging on the spine's reset tree.
+    wire       socket_gate_n;
+    wire [7:0] cluster_gate_n;
+
+    lamar_reset_sync u_socket_gate_sync (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (socket_gate_n)
+    );
+
+    genvar gate;
+    generate
+        for (gate = 0; gate < 8; gate = gate + 1) begin : g_cluster_gate
+            lamar_reset_sync u_sync (
+                .clk         (clk),
+                .async_rst_n (rst_n),
+                .test_mode   (test_mode),
+                .sync_rst_n  (cluster_gate_n[gate])
+            );
+        end
+    endgenerate
 
     // Socket ingress and dispatch
     wire         probe_accepted;
@@ -133,6 +158,7 @@ module lamar_sf (
     lamar_spine_ingress u_ingress (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .port_rst_n      (socket_gate_n),
         .sock_prb_valid  (sock_prb_valid),
         .sock_prb_ready  (sock_prb_ready),
         .sock_prb_data   (sock_prb_data[50:0]),
@@ -166,6 +192,7 @@ module lamar_sf (
     lamar_spine_response u_response (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .port_rst_n     (socket_gate_n),
         .slice_valid    (response_valid),
         .slice_data     (response_data),
         .slice_credit   (response_credit),
@@ -474,13 +501,13 @@ module lamar_sf (
         .slice_id       (3'd0),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[11:4]),
-        .scan_out       (scan_out[11:4])
+        .scan_in        (scan_in[13:6]),
+        .scan_out       (scan_out[13:6])
     );
 
-    assign clu0_upd_ready  = clu0_upd_ready_raw && core_rst_n;
-    assign clu0_prb_valid  = clu0_prb_valid_raw && core_rst_n;
-    assign clu0_rsp_credit = clu0_rsp_credit_raw && core_rst_n;
+    assign clu0_upd_ready  = clu0_upd_ready_raw && cluster_gate_n[0];
+    assign clu0_prb_valid  = clu0_prb_valid_raw && cluster_gate_n[0];
+    assign clu0_rsp_credit = clu0_rsp_credit_raw && cluster_gate_n[0];
 
     wire clu1_upd_ready_raw;
     wire clu1_prb_valid_raw;
@@ -513,13 +540,13 @@ module lamar_sf (
         .slice_id       (3'd1),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[19:12]),
-        .scan_out       (scan_out[19:12])
+        .scan_in        (scan_in[21:14]),
+        .scan_out       (scan_out[21:14])
     );
 
-    assign clu1_upd_ready  = clu1_upd_ready_raw && core_rst_n;
-    assign clu1_prb_valid  = clu1_prb_valid_raw && core_rst_n;
-    assign clu1_rsp_credit = clu1_rsp_credit_raw && core_rst_n;
+    assign clu1_upd_ready  = clu1_upd_ready_raw && cluster_gate_n[1];
+    assign clu1_prb_valid  = clu1_prb_valid_raw && cluster_gate_n[1];
+    assign clu1_rsp_credit = clu1_rsp_credit_raw && cluster_gate_n[1];
 
     wire clu2_upd_ready_raw;
     wire clu2_prb_valid_raw;
@@ -552,13 +579,13 @@ module lamar_sf (
         .slice_id       (3'd2),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[27:20]),
-        .scan_out       (scan_out[27:20])
+        .scan_in        (scan_in[29:22]),
+        .scan_out       (scan_out[29:22])
     );
 
-    assign clu2_upd_ready  = clu2_upd_ready_raw && core_rst_n;
-    assign clu2_prb_valid  = clu2_prb_valid_raw && core_rst_n;
-    assign clu2_rsp_credit = clu2_rsp_credit_raw && core_rst_n;
+    assign clu2_upd_ready  = clu2_upd_ready_raw && cluster_gate_n[2];
+    assign clu2_prb_valid  = clu2_prb_valid_raw && cluster_gate_n[2];
+    assign clu2_rsp_credit = clu2_rsp_credit_raw && cluster_gate_n[2];
 
     wire clu3_upd_ready_raw;
     wire clu3_prb_valid_raw;
@@ -591,13 +618,13 @@ module lamar_sf (
         .slice_id       (3'd3),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[35:28]),
-        .scan_out       (scan_out[35:28])
+        .scan_in        (scan_in[37:30]),
+        .scan_out       (scan_out[37:30])
     );
 
-    assign clu3_upd_ready  = clu3_upd_ready_raw && core_rst_n;
-    assign clu3_prb_valid  = clu3_prb_valid_raw && core_rst_n;
-    assign clu3_rsp_credit = clu3_rsp_credit_raw && core_rst_n;
+    assign clu3_upd_ready  = clu3_upd_ready_raw && cluster_gate_n[3];
+    assign clu3_prb_valid  = clu3_prb_valid_raw && cluster_gate_n[3];
+    assign clu3_rsp_credit = clu3_rsp_credit_raw && cluster_gate_n[3];
 
     wire clu4_upd_ready_raw;
     wire clu4_prb_valid_raw;
@@ -630,13 +657,13 @@ module lamar_sf (
         .slice_id       (3'd4),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[43:36]),
-        .scan_out       (scan_out[43:36])
+        .scan_in        (scan_in[45:38]),
+        .scan_out       (scan_out[45:38])
     );
 
-    assign clu4_upd_ready  = clu4_upd_ready_raw && core_rst_n;
-    assign clu4_prb_valid  = clu4_prb_valid_raw && core_rst_n;
-    assign clu4_rsp_credit = clu4_rsp_credit_raw && core_rst_n;
+    assign clu4_upd_ready  = clu4_upd_ready_raw && cluster_gate_n[4];
+    assign clu4_prb_valid  = clu4_prb_valid_raw && cluster_gate_n[4];
+    assign clu4_rsp_credit = clu4_rsp_credit_raw && cluster_gate_n[4];
 
     wire clu5_upd_ready_raw;
     wire clu5_prb_valid_raw;
@@ -669,13 +696,13 @@ module lamar_sf (
         .slice_id       (3'd5),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[51:44]),
-        .scan_out       (scan_out[51:44])
+        .scan_in        (scan_in[53:46]),
+        .scan_out       (scan_out[53:46])
     );
 
-    assign clu5_upd_ready  = clu5_upd_ready_raw && core_rst_n;
-    assign clu5_prb_valid  = clu5_prb_valid_raw && core_rst_n;
-    assign clu5_rsp_credit = clu5_rsp_credit_raw && core_rst_n;
+    assign clu5_upd_ready  = clu5_upd_ready_raw && cluster_gate_n[5];
+    assign clu5_prb_valid  = clu5_prb_valid_raw && cluster_gate_n[5];
+    assign clu5_rsp_credit = clu5_rsp_credit_raw && cluster_gate_n[5];
 
     wire clu6_upd_ready_raw;
     wire clu6_prb_valid_raw;
@@ -708,13 +735,13 @@ module lamar_sf (
         .slice_id       (3'd6),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[59:52]),
-        .scan_out       (scan_out[59:52])
+        .scan_in        (scan_in[61:54]),
+        .scan_out       (scan_out[61:54])
     );
 
-    assign clu6_upd_ready  = clu6_upd_ready_raw && core_rst_n;
-    assign clu6_prb_valid  = clu6_prb_valid_raw && core_rst_n;
-    assign clu6_rsp_credit = clu6_rsp_credit_raw && core_rst_n;
+    assign clu6_upd_ready  = clu6_upd_ready_raw && cluster_gate_n[6];
+    assign clu6_prb_valid  = clu6_prb_valid_raw && cluster_gate_n[6];
+    assign clu6_rsp_credit = clu6_rsp_credit_raw && cluster_gate_n[6];
 
     wire clu7_upd_ready_raw;
     wire clu7_prb_valid_raw;
@@ -747,15 +774,15 @@ module lamar_sf (
         .slice_id       (3'd7),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[67:60]),
-        .scan_out       (scan_out[67:60])
+        .scan_in        (scan_in[69:62]),
+        .scan_out       (scan_out[69:62])
     );
 
-    assign clu7_upd_ready  = clu7_upd_ready_raw && core_rst_n;
-    assign clu7_prb_valid  = clu7_prb_valid_raw && core_rst_n;
-    assign clu7_rsp_credit = clu7_rsp_credit_raw && core_rst_n;
+    assign clu7_upd_ready  = clu7_upd_ready_raw && cluster_gate_n[7];
+    assign clu7_prb_valid  = clu7_prb_valid_raw && cluster_gate_n[7];
+    assign clu7_rsp_credit = clu7_rsp_credit_raw && cluster_gate_n[7];
 
     // Spine chains are stitched by the flow
-    assign scan_out[3:0] = 4'd0;
+    assign scan_out[5:0] = 6'd0;
 
 endmodule

@@ -1,7 +1,7 @@
 // Lamar-SF directory slice: 256 sets of 8 ways in four SRAMs, the lookup
 // pipeline, the pending-transaction table and the replay queue
 module lamar_sf_slice #(
-    parameter PTT_ENTRIES = 16
+    parameter PTT_ENTRIES = 12
 ) (
     input  wire        clk,
     input  wire        spn_rst_n,

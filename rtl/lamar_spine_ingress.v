@@ -6,6 +6,7 @@
 module lamar_spine_ingress (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,
 
     input  wire         sock_prb_valid,
     output wire         sock_prb_ready,
@@ -24,21 +25,23 @@ module lamar_spine_ingress (
     reg [50:0] port_data;
 
     // Port register
-    assign probe_accepted = sock_prb_valid && ready;
+    wire accept = sock_prb_valid && ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             port_valid <= 1'b0;
         end else begin
-            port_valid <= probe_accepted;
+            port_valid <= accept;
         end
     end
 
+    // The data is taken on every edge, so the port sees one flop load and no
+    // enable logic inside its 389 ps; port_valid says when it is a probe.
     always @(posedge clk) begin
-        if (probe_accepted) begin
-            port_data <= sock_prb_data;
-        end
+        port_data <= sock_prb_data;
     end
+
+    assign probe_accepted = port_valid;
 
     // Slice hash
     wire [2:0] port_slice = port_data[2:0] ^ port_data[13:11] ^ port_data[16:14];
@@ -87,6 +90,6 @@ module lamar_spine_ingress (
         end
     end
 
-    assign sock_prb_ready = ready && rst_n;
+    assign sock_prb_ready = ready && port_rst_n;
 
 endmodule

@@ -71,10 +71,22 @@ module lamar_spine_reg_engine (
         end
     end
 
+    // The handshake comes straight from sock_rsp_ready, so it is registered
+    // before the counter and the count follows one cycle later.
+    reg response_seen;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            response_seen <= 1'b0;
+        end else begin
+            response_seen <= response_sent;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             responses_out <= 32'd0;
-        end else if (response_sent) begin
+        end else if (response_seen) begin
             responses_out <= responses_out + 32'd1;
         end
     end

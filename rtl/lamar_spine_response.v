@@ -6,6 +6,7 @@
 module lamar_spine_response (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,
 
     input  wire [7:0]   slice_valid,
     input  wire [135:0] slice_data,
@@ -138,7 +139,7 @@ module lamar_spine_response (
         end
     end
 
-    assign sock_rsp_valid = port_valid && rst_n;
+    assign sock_rsp_valid = port_valid && port_rst_n;
     assign response_sent  = sock_rsp_valid && sock_rsp_ready;
 
 endmodule

@@ -57,8 +57,8 @@ module lamar_sf_tb;
   logic [31:0] reg_rdata;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [51:0] scan_in = 52'h0;
-  logic [51:0] scan_out;
+  logic [69:0] scan_in = 70'h0;
+  logic [69:0] scan_out;
 
   initial begin
     for (int p = 0; p < 8; p++) begin

@@ -1,0 +1,62 @@
+# Top power grid: rails and straps in the spine, M8/M9 over the die and down to the slices
+
+source flow/scripts/top_load.tcl
+load_stage 2_floorplan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M5 pitch is stretched from 5.4 um so that a strap pair also lands in the
+# middle of each outer margin, whose rows hold only the cluster port buffers.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach side {west east} {
+    set x0 {}
+    set x1 {}
+    foreach row [$block getRows] {
+        if {[string match margin_${side}_* [$row getName]]} {
+            set box [$row getBBox]
+            lappend x0 [$box xMin]
+            lappend x1 [$box xMax]
+        }
+    }
+    set middle($side) [expr {([tcl::mathfunc::max {*}$x0] + [tcl::mathfunc::min {*}$x1]) / 2.0 / $dbu}]
+}
+set strap_width 0.12
+set strap_spacing 0.072
+set span [expr {$middle(east) - $middle(west)}]
+set strap_pitch [expr {round($span / round($span / 5.4) * 1000) / 1000.0}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_offset [expr {$middle(west) - $core_x0 - $strap_width - $strap_spacing / 2}]
+puts "M5 straps: pitch $strap_pitch um, offset $strap_offset um"
+
+# Rows: M1/M2 rails under M5 straps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
+
+# Die-wide mesh that the bumps will feed
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 \
+    -extend_to_boundary -allow_out_of_core
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 \
+    -extend_to_boundary -allow_out_of_core
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Each slice's M5 straps are its supply pins, joined to M8 by via stacks where
+# they cross. The halo covers the channels between slices, which have no rows,
+# and stays clear of the margin rows beside them.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells lamar_sf_slice -halo {0.5 3.5 0.5 3.5}
+add_pdn_connect -grid slices -layers {M5 M8}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build/3_pdn.odb

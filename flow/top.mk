@@ -1,0 +1,114 @@
+# Top level lamar_sf: ORFS synthesis of the spine, then our own OpenROAD stages
+# through detailed placement with the slice abstract in its eight sites
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+TOP_BUILD ?= build/lamar_sf
+TOP_VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+SLICE_ABSTRACT ?= build/lamar_sf_slice/abstract
+SLICE_LEF ?= $(SLICE_ABSTRACT)/lamar_sf_slice.lef
+SLICE_LIB ?= $(SLICE_ABSTRACT)/lamar_sf_slice_ss.lib
+SCAN_SWAP_TCL ?= flow/scripts/scan_swap.tcl
+SCAN_STITCH_TCL ?= flow/scripts/scan_stitch.tcl
+TOP_SCAN_MAX_LENGTH ?= 1000
+
+# Views at the slow corner, LVT first so that it gives the flops and clock buffers
+TOP_VTS := LVT RVT SLVT
+TOP_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_LIBS := $(foreach vt,$(TOP_VTS),$(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command line.
+# DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/lamar_sf/config.mk \
+    WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
+    PROJECT_DIR=$(CURDIR) \
+    TOP_VERILOG_FILES="$(abspath $(TOP_VERILOG_FILES))" \
+    DONT_USE_CELLS="$(TOP_DONT_USE)" \
+    NUM_CORES=$(THREADS) \
+    TMPDIR=/tmp
+
+export FLOW_HOME TOP_BUILD SLICE_LEF SLICE_LIB SCAN_SWAP_TCL SCAN_STITCH_TCL TOP_SCAN_MAX_LENGTH
+export TOP_LEFS_LIST = $(TOP_LEFS) $(SLICE_LEF)
+export TOP_LIBS_LIST = $(TOP_LIBS) $(SLICE_LIB)
+
+TOP_OPENROAD = set -o pipefail; mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports; \
+    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Each stage reruns when the content of its inputs changes, not their times
+.PHONY: top-force
+top-force:
+
+define top_inputs
+$(TOP_BUILD)/.$(1).sum: $(2) top-force
+	@mkdir -p $$(@D)
+	@sha1sum $(2) > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+TOP_COMMON := flow/scripts/top_load.tcl flow/sdc/lamar_sf.func.sdc $(SLICE_LEF) $(SLICE_LIB)
+
+# The slice abstract comes from the slice flow, which reruns only on a change
+ifeq ($(SLICE_LEF),$(SLICE_ABSTRACT)/lamar_sf_slice.lef)
+$(SLICE_LEF) $(SLICE_LIB): slice-abstract
+endif
+
+$(eval $(call top_inputs,synth,$(TOP_VERILOG_FILES) flow/lamar_sf/config.mk flow/scripts/top_synth_canonicalize.tcl flow/sdc/lamar_sf.func.sdc,$(THREADS) $(TOP_DONT_USE)))
+$(eval $(call top_inputs,floorplan,$(TOP_BUILD)/1_synth.v flow/scripts/top_floorplan.tcl $(TOP_COMMON),))
+$(eval $(call top_inputs,pdn,$(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl $(TOP_COMMON),))
+$(eval $(call top_inputs,scan,$(TOP_BUILD)/3_pdn.odb flow/scripts/top_scan.tcl $(SCAN_SWAP_TCL) $(TOP_COMMON),))
+$(eval $(call top_inputs,gpl,$(TOP_BUILD)/4_scan.odb flow/scripts/top_gpl.tcl $(SCAN_STITCH_TCL) $(TOP_COMMON),$(THREADS) $(TOP_SCAN_MAX_LENGTH)))
+$(eval $(call top_inputs,place,$(TOP_BUILD)/5_gpl.odb flow/scripts/top_place.tcl $(TOP_COMMON),))
+
+# Synthesis
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place
+top-synth: $(TOP_BUILD)/1_synth.v
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/.synth.sum
+	rm -rf $(TOP_BUILD)/orfs
+	$(TOP_ORFS) $(abspath $(TOP_BUILD))/orfs/results/asap7/lamar_sf/base/1_2_yosys.v
+	mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	cp $(TOP_BUILD)/orfs/logs/asap7/lamar_sf/base/1_2_yosys.log $(TOP_BUILD)/logs/1_synth.log
+	cp $(TOP_BUILD)/orfs/reports/asap7/lamar_sf/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt
+	cp $(TOP_BUILD)/orfs/results/asap7/lamar_sf/base/1_2_yosys.v $@
+
+# Floorplan: die, slice sites, pins, taps
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/.floorplan.sum
+	$(TOP_OPENROAD) flow/scripts/top_floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_floorplan.log
+
+# Power grid
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/.pdn.sum
+	$(TOP_OPENROAD) flow/scripts/top_pdn.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_pdn.log
+
+# Scan flops in the spine
+top-scan: $(TOP_BUILD)/4_scan.odb
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/.scan.sum
+	$(TOP_OPENROAD) flow/scripts/top_scan.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_scan.log
+
+# Global placement and chain stitching
+top-gpl: $(TOP_BUILD)/5_gpl.odb
+
+$(TOP_BUILD)/5_gpl.odb: $(TOP_BUILD)/.gpl.sum
+	$(TOP_OPENROAD) flow/scripts/top_gpl.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_gpl.log
+
+# Detailed placement, reports and picture
+top-place: $(TOP_BUILD)/6_place.odb
+
+$(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/.place.sum
+	$(TOP_OPENROAD) flow/scripts/top_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_place.log
+
+# Constraints of the top against its limits, on the synthesised netlist
+.PHONY: top-early
+top-early: $(TOP_BUILD)/1_synth.v
+	signoff run signoff/lamar_sf.toml -j $(THREADS) --early $(TOP_BUILD)/1_synth.v \
+	    --out build/signoff/lamar_sf_early
