@@ -485,3 +485,211 @@ Miss latency
 
 That is 11 cycles against the specification's limit of 14, so three stages
 are spare for whatever the placed design needs.
+
+Throughput
+----------
+
+Each operation reads all four SRAMs in its S0 cycle, and each update writes
+one word of one SRAM later. A socket probe that misses writes nothing, so a
+stream of probes runs at one per cycle. A stream of updates to one set reads
+only once, because each later operation takes the words of the one ahead,
+and every SRAM drains in the cycles without a read, so it also runs at one
+per cycle.
+
+A stream of updates to different sets needs five SRAM accesses for each
+update: four reads in its S0 cycle and one write. Four single-port SRAMs give
+four accesses a cycle, so with the writes spread over the SRAMs the stream
+settles at four updates in five cycles. The fifth cycle issues nothing and
+drains one word from every buffer. Writes that all fall in one SRAM would
+halve the rate, which is why the choice of an invalid way prefers an SRAM
+whose buffer has room. The statement of work asks for one update per cycle
+for every stream, so this case is listed as not met. The testbench measures
+100 updates per 100 cycles for one set and 80 for different sets (bench run
+``streams``).
+
+Size and the table
+------------------
+
+The first synthesis of each level (ORFS with the project's settings, counted
+without buffers, which placement rebuilds) gave these counts. The slice was
+counted for every legal table size once the payload registers had lost their
+resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Buffers
+     - Flops
+     - Cells without buffers
+   * - slice, 16 entries, every flop reset
+     - 30,992
+     - 3,047
+     - 5,640
+     - 27,945
+   * - slice, 12 entries
+     - 28,121
+     - 2,132
+     - 5,252
+     - 25,989
+   * - slice, 16 entries
+     - 30,134
+     - 2,313
+     - 5,640
+     - 27,821
+   * - slice, 20 entries
+     - 31,165
+     - 2,417
+     - 6,033
+     - 28,748
+   * - slice, 24 entries
+     - 33,628
+     - 2,620
+     - 6,421
+     - 31,008
+   * - spine, slices as black boxes
+     - 22,341
+     -
+     - 4,336
+     -
+
+The plan expected 23,000 cells in the slice with 16 entries. Every legal
+size lies above that, so ``PTT_ENTRIES`` is 12, the size nearest to it. With
+12 entries a slice can hold twelve multicasts and back-invalidations open at
+once, which the replay queue absorbs beyond that (bench run ``full``).
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice's core is sized from its synthesised cell area and its four SRAMs
+at the starting utilization of 54%, at an aspect of 1.6:1 (width over
+height). With 12 entries this gives a core of 171.9 x 107.5 um inside a die
+of 174.1 x 111.8 um (floorplan stage of run ``s2``). At placement the cells
+and SRAMs fill 54.9% of the core.
+
+The four SRAMs (16.72 x 84.0 um each, 5,618 um2 together) sit flush on the
+south core edge in two facing pairs, with their pin edges toward each other:
+from west to east, SRAM 0 with its pins east, SRAM 1 with its pins west, then
+SRAM 2 and SRAM 3 the same way. SRAMs 1 and 2 stand back to back. Each half
+of the datapath fills the channel of its pair. The SRAM blocks M1 to M4 and
+M5 runs north to south, so nothing crosses a macro from east to west. All
+crossing wires use the strip of rows above the SRAMs, which is 107.5 - 84.0 =
+23.5 um tall. The join of the halves and S3 sit in that strip above SRAMs 1
+and 2, the spine-side queues toward the east edge and the cluster-side queues
+and the table toward the west edge.
+
+The spine edge of the slice is its east edge and the cluster edge its west
+edge, both short. The ``spn_`` pins, ``slice_id``, the test pins and the
+clock (at the middle) are on the east edge, and the ``clu_`` pins on the west
+edge. Pins on both edges keep their vertical order when the slice is
+mirrored, so one order serves both columns.
+
+Top
+~~~
+
+The top is two columns of four slices with the spine between them. Slices
+0, 2, 4 and 6 form the west column from north to south and are placed as
+drawn, and slices 1, 3, 5 and 7 form the east column and are mirrored about
+the vertical axis. The die is found from the slice's outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - width
+     - 4.3 + 174.1 + 50.3 + 174.1 + 4.3 = 407.1 um
+   * - height
+     - 4.3 + 4 x 111.8 + 3 x 6.8 + 4.3 = 476.0 um
+   * - channel between rows
+     - 6.75 um, against the specification's limit of 10 um
+   * - margin to the die edge
+     - 4.32 um, rounded up so that the slice pins stay on M4 tracks
+
+The spine is 50.3 um wide and runs the full height. Row station r sits in
+the spine beside row r. The socket, register and clock pins are on the north
+edge at the spine, and each ``cluN_`` pin faces its slice pin on the same M4
+track across the margin.
+
+Clocks
+------
+
+The core clock enters at the north edge of the spine. Sign-off holds every
+register on a port path within 5% of the period (55 ps) of the mean arrival,
+and the socket port registers must see at most 350 ps of insertion. The whole
+top is therefore balanced to one target of about 300 ps at the slow corner.
+The slice's own tree gets at most 150 ps, and the top's trunk reaches each
+slice's clock pin, at the middle of its spine edge, about 150 ps after the
+root, so that the slice's registers land on the same target. The register
+clock reaches only the register-port logic.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Where the outside part goes
+   * - ``sock_*``
+     - 722 ps (65%)
+     - 389 ps
+     - the link layer across the die
+   * - ``cluN_*``
+     - 444 ps (40%)
+     - 667 ps
+     - the cluster-cache bank
+   * - ``reg_*``
+     - 5 ns of 10 ns
+     - 5 ns
+     - the register requester on ``clk_reg``
+   * - slice ``spn_*``
+     - 444 ps (40%)
+     - 667 ps
+     - the row station register and the wire to the slice
+   * - slice ``clu_*``
+     - 722 ps (65%)
+     - 389 ps
+     - the bank's 444 ps, the top's port buffer, the 4.3 um margin wire and
+       each placement's clock offset (278 ps together)
+
+Every port register sits next to its pin, so the inside parts leave room
+for the clock offset of each placement and the setup uncertainty of 33 ps.
+One set of partition budgets must hold in all eight placements. It is set
+again from flat timing across both levels.
+
+Power
+-----
+
+The die's power was first estimated on the placed slice (run ``s2``), at the
+typical corner with a vectorless activity of 10% on every flop and input,
+because no workload activity reaches the placed netlist yet. It gave
+10.4 mW of logic for one slice (flops 6.7, combinational 2.9, clock 0.8 with
+an ideal clock), to which each SRAM adds its assumed 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - eight slices, logic
+     - 83 mW
+   * - 32 SRAMs at 3 mW
+     - 96 mW
+   * - spine and clock trees, allowance
+     - 40 mW
+   * - die, estimate
+     - about 220 mW, or 1.1 W/mm2 over 0.194 mm2
+
+The static drop limit of 3% is shared as 1% inside the slice and 2% at the
+top, because the drops add. At about 1.1 W/mm2 the top's grid must be fed at
+pad-sized sites on M9 on a 50 um pitch for each rail, and the slice at the
+sites of the top's via stacks, not over whole straps. The figure will be
+replaced by sign-off's power on the routed design with the workload's
+activity, which has not run yet.
