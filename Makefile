@@ -12,3 +12,4 @@ all: slice-place top-place
 -include flow/top.mk
 -include model/model.mk
 -include tests/tests.mk
+-include doc/doc.mk

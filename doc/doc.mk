@@ -1,0 +1,15 @@
+# Layout pictures in the README, made from the placed databases by
+# flow/scripts/layout_image.tcl
+
+.PHONY: pictures
+pictures: doc/images/lamar_sf_slice_placed.png doc/images/lamar_sf_placed.png
+
+doc/images/lamar_sf_slice_placed.png: build/lamar_sf_slice/6_dpl.odb flow/scripts/layout_image.tcl
+	@mkdir -p doc/images
+	IMAGE_ODB=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
+
+doc/images/lamar_sf_placed.png: build/lamar_sf/6_place.odb flow/scripts/layout_image.tcl
+	@mkdir -p doc/images
+	IMAGE_ODB=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl

@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the SRAM, 33 ps of
+setup and 10 ps of hold uncertainty. Before the clock tree the clock is
+ideal, so hold figures are only indicative. Overflow is from global routing
+run on the placed database. No run has reached detailed routing yet, so
+there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Cells, area (um2)
+     - Record
+   * - ``s1``
+     - slice, e2ae0e3 with 16 entries
+     - detailed placement
+     - +19.0
+     - 0
+     - +31.5
+     - not run
+     - 31,009, 4,885
+     - `s1-s2 <s1-s2.rst>`_
+   * - ``s2``
+     - slice, ae4ce77
+     - detailed placement
+     - +21.6
+     - 0
+     - +18.1
+     - 0
+     - 28,897, 4,523
+     - `s1-s2 <s1-s2.rst>`_
+   * - ``t1``
+     - top, e2ae0e3 with a stand-in slice
+     - detailed placement
+     - -728.2
+     - -17,108
+     - +1.2
+     - not run
+     - 22,341 (spine)
+     - `t1 <t1.rst>`_
+   * - ``b1``
+     - both, ae4ce77
+     - bench, 11 runs
+     -
+     -
+     -
+     -
+     -
+     - `b1-m1 <b1-m1.rst>`_
+   * - ``m1``
+     - top, ae4ce77
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - `b1-m1 <b1-m1.rst>`_
