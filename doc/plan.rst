@@ -574,19 +574,28 @@ and SRAMs fill 54.9% of the core.
 The four SRAMs (16.72 x 84.0 um each, 5,618 um2 together) sit flush on the
 south core edge in two facing pairs, with their pin edges toward each other:
 from west to east, SRAM 0 with its pins east, SRAM 1 with its pins west, then
-SRAM 2 and SRAM 3 the same way. SRAMs 1 and 2 stand back to back. Each half
-of the datapath fills the channel of its pair. The SRAM blocks M1 to M4 and
-M5 runs north to south, so nothing crosses a macro from east to west. All
-crossing wires use the strip of rows above the SRAMs, which is 107.5 - 84.0 =
-23.5 um tall. The join of the halves and S3 sit in that strip above SRAMs 1
-and 2, the spine-side queues toward the east edge and the cluster-side queues
-and the table toward the west edge.
+SRAM 2 and SRAM 3 the same way. SRAMs 1 and 2 stand back to back, SRAM 0 is
+flush with the west core edge and SRAM 3 with the east one, so the two
+channels (52.5 um each) take all the width that is left. Each half of the
+datapath fills the channel of its pair. The SRAM blocks M1 to M4 and M5 runs
+north to south, so nothing crosses a macro from east to west. All crossing
+wires use the strip of rows above the SRAMs, which is 107.5 - 84.0 = 23.5 um
+tall. The join of the halves and S3 sit in that strip above SRAMs 1 and 2,
+the spine-side queues toward the east end and the cluster-side queues and
+the table toward the west end.
+
+A first placement kept columns of logic beside SRAMs 0 and 3 as well. Nets
+from those SRAMs' read pins to loads on the far side then crossed the macros
+and global routing overflowed (runs ``s1`` and ``s2`` record it). With the
+outer SRAMs flush with the core edges, no net needs to cross a macro.
 
 The spine edge of the slice is its east edge and the cluster edge its west
-edge, both short. The ``spn_`` pins, ``slice_id``, the test pins and the
-clock (at the middle) are on the east edge, and the ``clu_`` pins on the west
-edge. Pins on both edges keep their vertical order when the slice is
-mirrored, so one order serves both columns.
+edge, both short. The signal pins lie on those edges alongside the strip,
+because below it the edges are SRAM. The ``spn_`` pins, ``slice_id`` and the
+test pins are on the east edge, and the ``clu_`` pins on the west edge. The
+clock pin is at the middle of the east edge and climbs over SRAM 3 on M5.
+Pins on both edges keep their vertical order when the slice is mirrored, so
+one order serves both columns.
 
 Top
 ~~~
