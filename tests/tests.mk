@@ -20,3 +20,30 @@ slice-check-floorplan-rejects: slice-gpl
 	@status=0; python3 scripts/check_floorplan.py build/ci/flipped_sram.def || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check_floorplan rejected the flipped SRAM"; \
 	else echo "check_floorplan returned $$status on the flipped SRAM, expected 1"; exit 1; fi
+
+# Four-state reset check in Icarus: with every input at zero, no ready,
+# valid, credit or acknowledge output may be unknown during or after reset.
+# The kit's cell models give the clock gate's latch.
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+FOUR_STATE_DIR := build/four_state
+
+.PHONY: four-state four-state-rejects
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	iverilog -g2012 -o $(FOUR_STATE_DIR)/rtl.vvp -s four_state_tb tests/four_state_tb.v \
+		tb/fakeram_256x128.v $(CELL_MODELS) rtl/*.v
+	vvp -n $(FOUR_STATE_DIR)/rtl.vvp | tee $(FOUR_STATE_DIR)/rtl.log | tail -n 3
+	grep -q "FOUR-STATE PASS" $(FOUR_STATE_DIR)/rtl.log
+
+# The same check on a copy whose socket response valid has lost its reset
+four-state-rejects:
+	@mkdir -p $(FOUR_STATE_DIR)/broken
+	cp rtl/*.v $(FOUR_STATE_DIR)/broken/
+	sed -i 's/port_valid <= 1.b0;/port_valid <= port_valid;/' $(FOUR_STATE_DIR)/broken/lamar_spine_response.v
+	! cmp -s rtl/lamar_spine_response.v $(FOUR_STATE_DIR)/broken/lamar_spine_response.v
+	iverilog -g2012 -o $(FOUR_STATE_DIR)/broken.vvp -s four_state_tb tests/four_state_tb.v \
+		tb/fakeram_256x128.v $(CELL_MODELS) $(FOUR_STATE_DIR)/broken/*.v
+	! vvp -n $(FOUR_STATE_DIR)/broken.vvp > $(FOUR_STATE_DIR)/broken.log
+	grep -q "FOUR-STATE FAIL" $(FOUR_STATE_DIR)/broken.log
+	@echo "the four-state check rejected the copy without the reset"

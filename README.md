@@ -1,0 +1,87 @@
+# Lamar-SF
+
+Lamar-SF is the snoop filter and probe controller of one 16-core cluster. It
+keeps an inclusive core-valid directory of every line held in the cores'
+private caches, answers probes from the other socket, and sends each probe
+only to the cores that may hold the line. The design is a top level,
+`lamar_sf`, with a spine of queues and row stations, and one directory slice,
+`lamar_sf_slice`, with four SRAMs, hardened once and placed eight times. It is
+built in ASAP7 for 900 MHz.
+
+<img src="doc/images/lamar_sf_slice_placed.png" width="420" alt="Placed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
+
+The placed slice (run `s2`): SRAMs on the south edge, each half of the
+datapath in the channel of its SRAM pair, and the strip above them holding
+the join of the halves, the queues and the pending-transaction table.
+
+## Targets
+
+Figures name the run that made them; the runs are recorded in
+[runs/index.rst](runs/index.rst). Nothing is signed off yet: no level has
+been routed, so no sign-off run exists.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slice | 1111 ps at SS, 5% OCV | WNS +21.6 ps at placement, ideal clock | `s2` |
+| Core clock, top | 1111 ps at SS, 5% OCV | see the top's run below | `t2` |
+| Miss latency | at most 14 cycles | 11 cycles | `b1` |
+| Socket probes | one per cycle | 100 per 100 cycles | `b1` |
+| Updates to one set | one per cycle | 100 per 100 cycles | `b1` |
+| Updates to different sets | one per cycle | 80 per 100 cycles, **not met** | `b1` |
+| Starting utilization, slice | 54% | 54.9% | `s2` |
+| Channels between partitions | at most 10 um | 6.75 um | `t2` |
+| SLVT share | at most 35% of cells | slice 9.4% | `s2` |
+| Static IR drop | at most 3% per rail | not run | |
+| Clock insertion at the socket port registers | at most 350 ps | not run, no clock tree yet | |
+| Hold at SS and FF | no violation | not run, no clock tree yet | |
+
+Updates to different sets settle at four in five cycles because each one
+needs five accesses of four single-port SRAMs. The plan (section
+"Throughput") gives the arithmetic.
+
+## What is closed and what is open
+
+Closed: the specification and interface, the RTL of both levels at full
+size, the testbench with its reference model, the constraints for both modes,
+the slice flow through detailed placement with scan and the placement-level
+abstract, and the top flow through placement.
+
+Open: the clock trees, routing and GDS of both levels, the sign-off runs,
+flat timing, coverage, the mutant bar, and the items in
+[signoff/pending](signoff/pending).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the plan (specification), the interface, the design review table, the models' notes |
+| `rtl/` | hand-written Verilog, one module per file |
+| `tb/`, `tests/cases/` | the top-level testbench, its reference model, race scenarios, the SRAM's plain-overwrite model |
+| `model/` | Murphi models of the messages and of the slice pipeline |
+| `flow/` | ORFS synthesis settings, the project's own Tcl stages, constraints by mode |
+| `designs/`, `signoff/` | sign-off configuration of both levels and the specification's limits |
+| `scripts/` | the project's own checks |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+OpenROAD-flow-scripts at `/opt/orfs/flow` with its ASAP7 platform, Yosys,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `make model` also
+needs Rumur (Debian package `rumur`).
+
+## Building and testing
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench` on both levels, the slice
+flow through global placement (which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+`signoff run --early` on each level, and the floorplan and scan check, also
+once on a copy with one SRAM turned the wrong way, where it must fail.
+
+Other targets: `make slice-place`, `make slice-abstract`, `make top-place`,
+`make model`, `make pictures`. Set `THREADS` to pin the thread count (4 by
+default), since runs repeat exactly only at a fixed count.
