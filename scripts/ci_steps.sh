@@ -1,57 +1,65 @@
 #!/usr/bin/env bash
-# Runs the landing checks one after another and prints one line each, then
-# the totals. Every step runs even after a failure, so one report shows all.
+# Runs the landing checks and prints one line each, then the totals. The
+# sign-off function checks and the slice flow run side by side, and every step
+# runs even after another has failed, so one report shows all.
 set -u
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_names=()
+threads=${THREADS:-4}
 
-step() {
+run_step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo "PASS  $name ($((SECONDS - start)) s)" >"$log_dir/$name.result"
     else
-        failed=$((failed + 1))
-        failed_names+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-        tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+        echo "FAIL  $name ($((SECONDS - start)) s)" >"$log_dir/$name.result"
     fi
 }
 
-step_list=${CI_STEPS:-"lock slice_function top_function slice_flow slice_early top_early floorplan_check floorplan_check_rejects"}
+function_lane() {
+    run_step lock signoff lock
+    run_step slice_function signoff run signoff/lamar_sf_slice.toml -j "$threads" \
+        --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_slice_function
+    run_step top_function signoff run signoff/lamar_sf.toml -j "$threads" \
+        --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_top_function
+    run_step four_state make four-state
+    run_step four_state_rejects make four-state-rejects
+}
 
-for name in $step_list; do
-    case $name in
-        lock)
-            step lock signoff lock ;;
-        slice_function)
-            step slice_function signoff run signoff/lamar_sf_slice.toml -j "$THREADS" \
-                --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_slice_function ;;
-        top_function)
-            step top_function signoff run signoff/lamar_sf.toml -j "$THREADS" \
-                --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_top_function ;;
-        slice_flow)
-            step slice_flow make slice-gpl ;;
-        slice_early)
-            step slice_early signoff run signoff/lamar_sf_slice.toml -j "$THREADS" \
-                --early build/lamar_sf_slice/5_gpl.odb --out build/signoff/ci_slice_early ;;
-        top_early)
-            step top_early make top-early ;;
-        floorplan_check)
-            step floorplan_check make slice-check-floorplan ;;
-        floorplan_check_rejects)
-            step floorplan_check_rejects make slice-check-floorplan-rejects ;;
-        *)
-            echo "unknown step $name"
-            failed=$((failed + 1)) ;;
-    esac
+flow_lane() {
+    run_step slice_flow make slice-gpl THREADS="$threads"
+    run_step slice_early signoff run signoff/lamar_sf_slice.toml -j "$threads" \
+        --early build/lamar_sf_slice/5_gpl.odb --out build/signoff/ci_slice_early
+    run_step floorplan_check make slice-check-floorplan THREADS="$threads"
+    run_step floorplan_check_rejects make slice-check-floorplan-rejects THREADS="$threads"
+    run_step top_early make top-early THREADS="$threads"
+}
+
+function_lane &
+flow_lane &
+wait
+
+passed=0
+failed=0
+for name in lock slice_function top_function four_state four_state_rejects \
+        slice_flow slice_early floorplan_check floorplan_check_rejects top_early; do
+    if [ ! -f "$log_dir/$name.result" ]; then
+        echo "FAIL  $name (no result)"
+        failed=$((failed + 1))
+        continue
+    fi
+    cat "$log_dir/$name.result"
+    if grep -q "^PASS" "$log_dir/$name.result"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+    fi
 done
 
 echo "ci: $passed passed, $failed failed"
