@@ -259,8 +259,10 @@ Directory behaviour seen at the ports
 The directory keeps, for each tracked line, a core-valid mask and a state
 (SHARED, or OWNED when one listed core may hold an exclusive or modified
 copy). The mask may name a core that no longer holds the line, because clean
-lines are dropped silently, but it never omits a core that holds it. This is
-the inclusion rule, and the testbench asserts it.
+lines are dropped silently, but it never omits a core that holds it, except a
+core whose fill the slice has accepted but not yet applied, and a core named
+in a multicast probe of the line that it has not answered yet. This is the
+inclusion rule, and the testbench asserts it.
 
 Updates change the entry of their line as follows.
 
@@ -372,6 +374,11 @@ Credits
      - 0 in the bank
      - after reset and initialisation the slice raises ``cluN_rsp_credit``
        for four cycles, then once for each answer that it has consumed
+
+The bank hands a core every fill of a line that the slice has accepted for
+that core before it delivers to that core a multicast probe of the line.
+Otherwise a back-invalidation could overtake the fill and leave the core
+holding a line that is no longer tracked.
 
 ``cluN_upd_ready`` rises only when the slice has finished initialising its
 directory after a reset. A credit pulse that arrives while a slice is in

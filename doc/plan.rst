@@ -134,6 +134,25 @@ Half 0 has SRAMs 0 and 1 (ways 0 to 3), half 1 has SRAMs 2 and 3 (ways 4 to
 build for its four ways. Only the operation, the hit and victim summaries and
 the chosen entry cross between the halves.
 
+Queues
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+   * - probe queue, from the spine
+     - 6
+   * - update queue, from the bank
+     - 4
+   * - core answers, from the bank
+     - 4
+   * - socket responses, to the spine, head in the output register
+     - 4
+   * - replay queue
+     - 8
+
 Operations
 ~~~~~~~~~~
 
@@ -199,9 +218,14 @@ set, S0 issues no operation that reads. The drain in that cycle makes room.
 No count of writes in flight is kept, so a stream of updates to one set runs
 at one per cycle, and every other operation stalls only for a full buffer.
 
-A single-bit error found by an operation that read the SRAM is counted. Its
-corrected word is posted as a scrub only when the operation writes nothing
-else to that SRAM and that SRAM's buffer is empty. A word with a bad entry
+A post and a drain may reach one SRAM in the same cycle: the oldest word
+drains, and the post then takes a slot or replaces the word of its set.
+
+A single-bit error found by an operation that read the SRAM is counted. The
+word as S2 used it, after the bypass, is posted as a scrub only when the
+operation writes nothing else to that SRAM and that SRAM's buffer is empty.
+The word from S1 alone would be stale whenever a drain or a post reached the
+SRAM after the read. A word with a bad entry
 keeps the entry's raw bits on every write, and the buffer carries each
 entry's bad flag beside it, so a bypassed word is still known to be bad.
 
@@ -300,7 +324,9 @@ the mate is bad), so NRU is only changed in the word being written.
 
 A victim that holds a valid line gets a BINV table entry with its rebuilt
 address and its mask, and the fill is written into its way in the same
-cycle. A fill into a set whose ways are all bad is not recorded.
+cycle. A line with an SHR or INV entry open may be chosen. Two entries then
+hold the line, and the older one's completion finds a miss, so it only sends
+its response and retires. A fill into a set whose ways are all bad is not recorded.
 
 S3 outcomes
 ~~~~~~~~~~~
