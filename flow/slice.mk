@@ -112,14 +112,108 @@ slice-place: slice-gpl
 		$(SLICE_DIR)/6_dpl.odb $(SLICE_DIR)/6_dpl.def)
 	@grep -E "^dpl: (utilization|WNS)" $(SLICE_DIR)/reports/dpl_timing.txt
 
-# The fast view is for hold at the top.
+# The fast view is for hold at the top, the typical one for its power.
 slice-abstract: slice-place
 	$(call slice_stage,abstract,\
 		ABSTRACT_CORNER=ss $(SLICE_OPENROAD) flow/scripts/write_abstract.tcl && \
+		ABSTRACT_CORNER=tt $(SLICE_OPENROAD) flow/scripts/write_abstract.tcl && \
 		ABSTRACT_CORNER=ff $(SLICE_OPENROAD) flow/scripts/write_abstract.tcl,\
 		$(SLICE_DIR)/6_dpl.odb $(SLICE_COMMON) $(SLICE_SDC) flow/scripts/write_abstract.tcl,\
 		$(SLICE_DIR)/abstract/lamar_sf_slice.lef $(SLICE_DIR)/abstract/lamar_sf_slice_ss.lib \
-			$(SLICE_DIR)/abstract/lamar_sf_slice_ff.lib)
+			$(SLICE_DIR)/abstract/lamar_sf_slice_tt.lib $(SLICE_DIR)/abstract/lamar_sf_slice_ff.lib)
 
 slice-check: slice-place
 	python3 scripts/check_floorplan.py $(SLICE_DIR)/6_dpl.odb
+
+# Clock tree to GDS, the final views and sign-off. Stages 7 to 10 load the
+# slow and fast corners together.
+SLICE_LATE := flow/scripts/slice_setup.tcl flow/scripts/slice_corners.tcl
+
+.PHONY: slice-cts slice-grt slice-route slice-final slice-gds slice-abstract-final slice-signoff
+
+slice-cts: slice-place
+	$(call slice_stage,cts,\
+		$(SLICE_OPENROAD) flow/scripts/slice_cts.tcl,\
+		$(SLICE_DIR)/6_dpl.odb $(SLICE_LATE) $(SLICE_SDC) flow/scripts/slice_cts.tcl,\
+		$(SLICE_DIR)/7_cts.odb)
+	@grep -hE "^cts: " $(SLICE_DIR)/reports/cts_clock.txt $(SLICE_DIR)/reports/cts_timing.txt
+
+slice-grt: slice-cts
+	$(call slice_stage,grt,\
+		$(SLICE_OPENROAD) flow/scripts/slice_grt.tcl,\
+		$(SLICE_DIR)/7_cts.odb $(SLICE_LATE) $(SLICE_SDC) flow/scripts/slice_grt.tcl,\
+		$(SLICE_DIR)/8_grt.odb)
+	@grep -hE "^grt: " $(SLICE_DIR)/reports/grt_clock.txt $(SLICE_DIR)/reports/grt_timing.txt
+
+slice-route: slice-grt
+	$(call slice_stage,route,\
+		$(SLICE_OPENROAD) flow/scripts/slice_route.tcl,\
+		$(SLICE_DIR)/8_grt.odb $(SLICE_COMMON) flow/scripts/slice_route.tcl,\
+		$(SLICE_DIR)/9_route.odb)
+	@grep -h "^route: " $(SLICE_DIR)/logs/route.log
+
+slice-final: slice-route
+	$(call slice_stage,final,\
+		$(SLICE_OPENROAD) flow/scripts/slice_final.tcl && rm -f lamar_sf_slice.totCap,\
+		$(SLICE_DIR)/9_route.odb $(SLICE_LATE) $(SLICE_SDC) flow/scripts/slice_final.tcl,\
+		$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef)
+	@grep -hE "^final: " $(SLICE_DIR)/reports/final_clock.txt $(SLICE_DIR)/reports/final_timing.txt
+
+# The .lyt names its LEFs relative to the DEF's folder.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(SLICE_PLATFORM)/lef/fakeram_256x128.lef
+SLICE_GDS_CELLS := $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
+
+# The platform has no layout of fakeram_256x128, which stays an empty
+# black box in the stream.
+slice-gds: slice-final
+	$(call slice_stage,gds,\
+		$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+			--template $(SLICE_PLATFORM)/KLayout/asap7.lyt --output $(SLICE_DIR)/final.lyt \
+			--lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE_DIR) && \
+		GDS_ALLOW_EMPTY="fakeram_256x128" klayout -zz -rd design_name=lamar_sf_slice \
+			-rd in_def=$(SLICE_DIR)/final.def -rd in_files="$(SLICE_GDS_CELLS)" \
+			-rd seal_file="" -rd out_file=$(SLICE_DIR)/final.gds \
+			-rd tech_file=$(SLICE_DIR)/final.lyt -rd layer_map="" \
+			-r $(FLOW_HOME)/util/def2stream.py && \
+		$(PYTHON_EXE) flow/scripts/slice_gds_check.py $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.def \
+			lamar_sf_slice fakeram_256x128,\
+		$(SLICE_DIR)/final.def flow/scripts/slice_gds_check.py,\
+		$(SLICE_DIR)/final.gds)
+	@grep -h "^gds: " $(SLICE_DIR)/logs/gds.log
+
+# Views for the top from the routed slice, one corner a session
+SLICE_VIEW_DIR := $(SLICE_DIR)/final_view
+SLICE_VIEW_OPENROAD = QT_QPA_PLATFORM=offscreen SLICE_DIR=$(SLICE_VIEW_DIR) SLICE_SDC=$(SLICE_SDC) \
+	openroad -no_init -no_splash -exit -threads $(THREADS)
+slice-abstract-final: slice-final
+	$(call slice_stage,abstract_final,\
+		mkdir -p $(SLICE_VIEW_DIR)/reports $(SLICE_DIR)/abstract_final && \
+		ln -sfn ../flow_vars.tcl $(SLICE_VIEW_DIR)/flow_vars.tcl && \
+		ln -sfn ../final.odb $(SLICE_VIEW_DIR)/6_dpl.odb && \
+		ln -sfn ../abstract_final $(SLICE_VIEW_DIR)/abstract && \
+		for corner in ss tt ff; do \
+			ABSTRACT_CORNER=$$corner ABSTRACT_SPEF=$(SLICE_DIR)/final.spef \
+			$(SLICE_VIEW_OPENROAD) flow/scripts/slice_abstract_final.tcl || exit 1; \
+		done,\
+		$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_COMMON) $(SLICE_SDC) \
+			flow/scripts/write_abstract.tcl flow/scripts/slice_abstract_final.tcl,\
+		$(SLICE_DIR)/abstract_final/lamar_sf_slice.lef $(SLICE_DIR)/abstract_final/lamar_sf_slice_ss.lib \
+			$(SLICE_DIR)/abstract_final/lamar_sf_slice_tt.lib $(SLICE_DIR)/abstract_final/lamar_sf_slice_ff.lib)
+
+# Sign-off of the routed slice. It takes long, so its own output is kept
+# in the log and the verdict printed.
+SLICE_SIGNOFF_DIR := build/signoff/lamar_sf_slice
+slice-signoff: slice-gds
+	$(call slice_stage,signoff,\
+		signoff run signoff/lamar_sf_slice.toml -j $(THREADS) --out $(SLICE_SIGNOFF_DIR),\
+		$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/1_synth.v \
+			signoff/lamar_sf_slice.toml signoff/lamar_sf_slice.limits.toml $(SLICE_SDC) $(SLICE_SHIFT_SDC),\
+		$(SLICE_SIGNOFF_DIR)/report.json)

@@ -101,14 +101,21 @@ top-gpl: $(TOP_BUILD)/5_gpl.odb
 $(TOP_BUILD)/5_gpl.odb: $(TOP_BUILD)/.gpl.sum
 	$(TOP_OPENROAD) flow/scripts/top_gpl.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_gpl.log
 
-# Detailed placement, reports and picture
+# Detailed placement, repair, reports and picture. The small picture is
+# averaged down from the large one, where the spine's cells still show.
 top-place: $(TOP_BUILD)/6_place.odb
 
 $(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/.place.sum
 	$(TOP_OPENROAD) flow/scripts/top_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_place.log
+	convert $(TOP_BUILD)/reports/6_place.png -filter Box -resize 800x $(TOP_BUILD)/reports/6_place_small.png
 
 # Constraints of the top against its limits, on the synthesised netlist
 .PHONY: top-early
 top-early: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/lamar_sf.toml -j $(THREADS) --early $(TOP_BUILD)/1_synth.v \
 	    --out build/signoff/lamar_sf_early
+
+# Placed top against its floorplan, pin and scan targets
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_BUILD)/6_place.odb
+	python3 scripts/check_floorplan.py --level top $(TOP_BUILD)/6_place.odb

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Holds the placed slice to its floorplan and scan targets.
 
-Usage: scripts/check_floorplan.py [DATABASE] where DATABASE is a .odb, or a
-.def read with the LEFs that synthesis used. The default is the slice's
-detailed placement. Every group is checked. Exits 1 when any fails, and 2
-when the check cannot run.
+Usage: scripts/check_floorplan.py [--level top] [DATABASE] where DATABASE is
+a .odb, or a .def read with the LEFs that synthesis used. The default is the
+slice's detailed placement, or the top's with --level top. Every group is
+checked. Exits 1 when any fails, and 2 when the check cannot run.
 """
 
 import os
@@ -23,6 +23,14 @@ TOP_LAYER = "M5"
 SRAM = "fakeram_256x128"
 PLANNED_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
 SYNC_FIRST_STAGE = re.compile(r"sync.*stage1")
+
+TOP_BUILD = os.path.join(ROOT, "build", "lamar_sf")
+SLICE_LEF = os.path.join(BUILD, "abstract", "lamar_sf_slice.lef")
+SLICE = "lamar_sf_slice"
+MAX_CHANNEL = 10.0
+TOP_LAYER_AT_TOP = "M7"
+SPINE_CHAINS = 6
+NORTH_PINS = re.compile(r"^(sock_|reg_|clk$|clk_reg$)")
 
 
 def rerun_under_openroad():
@@ -70,12 +78,12 @@ def kit_lefs():
     return lefs
 
 
-def load(path):
+def load(path, lefs=None):
     db = odb.dbDatabase.create()
     if path.endswith(".odb"):
         odb.read_db(db, path)
     elif path.endswith(".def"):
-        for lef in kit_lefs():
+        for lef in lefs or kit_lefs():
             odb.read_lef(db, lef)
         odb.read_def(db.getTech(), path)
     else:
@@ -283,7 +291,7 @@ def scan_sinks(net, depth=0):
     return flops, ports
 
 
-def check_chains(block):
+def check_chains(block, count=None):
     scan_flops = set()
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -293,7 +301,7 @@ def check_chains(block):
         raise Failure("no scan flops")
     chained = set()
     index = 0
-    while block.findBTerm("scan_in[%d]" % index) is not None:
+    while block.findBTerm("scan_in[%d]" % index) is not None and (count is None or index < count):
         port_out = "scan_out[%d]" % index
         net = block.findBTerm("scan_in[%d]" % index).getNet()
         flops = []
@@ -349,11 +357,195 @@ def check_layers(block, tech, from_def):
     print("layers: routing and supply up to %s (setting %s)" % (TOP_LAYER, setting))
 
 
+# Top level
+
+def top_lefs():
+    """The kit's technology and cell LEFs, as the top flow reads them, and the slice abstract."""
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
+    lefs += [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
+    return lefs + [SLICE_LEF]
+
+
+def slices(block):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() == SLICE]
+    if len(found) != 8:
+        raise Failure("expected 8 %s instances, found %d" % (SLICE, len(found)))
+    return found
+
+
+def columns(block):
+    """West and east columns, each from north to south."""
+    die = block.getDieArea()
+    middle = (die.xMin() + die.xMax()) / 2
+    west = [inst for inst in slices(block) if inst.getBBox().xMax() <= middle]
+    east = [inst for inst in slices(block) if inst.getBBox().xMin() >= middle]
+    if len(west) != 4 or len(east) != 4:
+        raise Failure("columns hold %d and %d slices, planned 4 and 4" % (len(west), len(east)))
+    north_first = lambda inst: -inst.getBBox().yMin()
+    return sorted(west, key=north_first), sorted(east, key=north_first)
+
+
+def check_top_slices(block):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite()
+    m4 = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4"))
+    track_y = set(m4.getGridY())
+    west, east = columns(block)
+    channels = []
+    for side, column, orient in (("west", west, "R0"), ("east", east, "MY")):
+        for inst in column:
+            box = inst.getBBox()
+            name = inst.getName()
+            if inst.getOrient() != orient:
+                raise Failure("%s in the %s column is %s, planned %s" % (name, side, inst.getOrient(), orient))
+            if box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax():
+                raise Failure("%s lies outside the die" % name)
+            if (box.xMin() - core.xMin()) % site.getWidth() or (box.yMin() - core.yMin()) % site.getHeight():
+                raise Failure("%s is off the placement grid" % name)
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+                raise Failure("%s is not fixed" % name)
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getName().startswith("clu_"):
+                    pin = iterm.getBBox()
+                    if (pin.yMin() + pin.yMax()) // 2 not in track_y:
+                        raise Failure("%s pin %s is off the top's M4 tracks" % (name, iterm.getMTerm().getName()))
+        for north, south in zip(column, column[1:]):
+            gap = microns(block, north.getBBox().yMin() - south.getBBox().yMax())
+            if gap < 0:
+                raise Failure("%s and %s overlap" % (north.getName(), south.getName()))
+            if gap > MAX_CHANNEL:
+                raise Failure("channel of %.2f um between %s and %s, over %.0f um" % (
+                    gap, north.getName(), south.getName(), MAX_CHANNEL))
+            channels.append(gap)
+    print("slices: west column R0, east column MY, on the grid and tracks, channels %s um" % (
+        ", ".join("%.2f" % gap for gap in sorted(set(channels)))))
+
+
+def slice_behind(bterm):
+    """The slice instance that a port reaches, through buffers and output gates."""
+    forward = bterm.getIoType() == "INPUT"
+    nets = [bterm.getNet()]
+    for _ in range(6):
+        following = []
+        for net in nets:
+            for iterm in net.getITerms() if net is not None else []:
+                if iterm.isOutputSignal() == forward:
+                    continue
+                inst = iterm.getInst()
+                if inst.getMaster().getName() == SLICE:
+                    return inst
+                if inst.getMaster().isSequential():
+                    continue
+                for other in inst.getITerms():
+                    if other.getNet() is not None and other.getSigType() == "SIGNAL" and \
+                            (other.isOutputSignal() if forward else other.isInputSignal()):
+                        following.append(other.getNet())
+        nets = following
+    return None
+
+
+def check_top_pins(block):
+    die = block.getDieArea()
+    west, east = columns(block)
+    spine_x0 = max(inst.getBBox().xMax() for inst in west)
+    spine_x1 = min(inst.getBBox().xMin() for inst in east)
+    cluster = {}
+    north = 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        match = re.match(r"clu(\d)_", name)
+        if match:
+            box = pin_box(bterm)
+            number = int(match.group(1))
+            facing = slice_behind(bterm)
+            if facing is None:
+                raise Failure("%s reaches no slice" % name)
+            edge = die.xMin() if facing in west else die.xMax()
+            if (box.xMin() if facing in west else box.xMax()) != edge:
+                raise Failure("%s is not on the outer edge beside %s" % (name, facing.getName()))
+            centre = (box.yMin() + box.yMax()) // 2
+            slice_pin = facing.findITerm("clu_" + name[len(match.group(0)):])
+            if slice_pin is None or (slice_pin.getBBox().yMin() + slice_pin.getBBox().yMax()) // 2 != centre:
+                raise Failure("%s does not face its slice pin on %s" % (name, facing.getName()))
+            if (facing in west) != (number % 2 == 0):
+                raise Failure("%s faces %s in the wrong column" % (name, facing.getName()))
+            cluster[facing.getName()] = cluster.get(facing.getName(), 0) + 1
+        elif NORTH_PINS.match(name):
+            box = pin_box(bterm)
+            if box.yMax() != die.yMax():
+                raise Failure("%s is not on the north edge" % name)
+            if box.xMin() < spine_x0 or box.xMax() > spine_x1:
+                raise Failure("%s lies outside the spine's x range" % name)
+            north += 1
+    if len(cluster) != 8 or len(set(cluster.values())) != 1:
+        raise Failure("cluster pins by slice: %s" % cluster)
+    if north == 0:
+        raise Failure("no socket, register or clock pins")
+    print("pins: %d cluster pins for each slice facing it, %d socket, register and clock pins on the north "
+          "edge between %.2f and %.2f um" % (list(cluster.values())[0], north, microns(block, spine_x0),
+                                            microns(block, spine_x1)))
+
+
+def check_top_chains(block):
+    for inst in block.getInsts():
+        if re.search(r"_sync\b", inst.getName()) and inst.getMaster().findMTerm("SI") is not None:
+            raise Failure("synchroniser flop %s is a scan flop" % inst.getName())
+    check_chains(block, SPINE_CHAINS)
+
+
+def check_top_layers(block, tech, from_def):
+    top = tech.findLayer(TOP_LAYER_AT_TOP).getRoutingLevel()
+    stored = top if from_def else block.getMaxRoutingLayer()
+    if stored < 1 or stored > top:
+        raise Failure("the database sets routing up to level %d, planned %s" % (stored, TOP_LAYER_AT_TOP))
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            kind = decoder.next()
+            if kind == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > top:
+                raise Failure("signal wire of %s on %s" % (net.getName(), layer.getName()))
+    print("layers: signal routing up to %s" % TOP_LAYER_AT_TOP)
+
+
+def top_groups(path):
+    db, block = load(path, top_lefs())
+    tech = db.getTech()
+    return [
+        ("slices", lambda: check_top_slices(block)),
+        ("pins", lambda: check_top_pins(block)),
+        ("scan chains", lambda: check_top_chains(block)),
+        ("layers", lambda: check_top_layers(block, tech, path.endswith(".def"))),
+    ]
+
+
 def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else os.path.join(BUILD, "6_dpl.odb")
+    arguments = sys.argv[1:]
+    top = arguments[:2] == ["--level", "top"]
+    if top:
+        arguments = arguments[2:]
+    elif arguments[:1] == ["--level"]:
+        print("check_floorplan: unknown level %s" % " ".join(arguments[1:2]))
+        return 2
+    default = os.path.join(TOP_BUILD, "6_place.odb") if top else os.path.join(BUILD, "6_dpl.odb")
+    path = arguments[0] if arguments else default
     if not os.path.exists(path):
         print("check_floorplan: %s not found" % path)
         return 2
+    if top:
+        return report(top_groups(path))
     db, block = load(path)
     tech = db.getTech()
     groups = [
@@ -364,6 +556,10 @@ def main():
         ("scan chains", lambda: check_chains(block)),
         ("layers", lambda: check_layers(block, tech, path.endswith(".def"))),
     ]
+    return report(groups)
+
+
+def report(groups):
     failed = 0
     for name, check in groups:
         try:

@@ -1,8 +1,25 @@
 # Placement-level abstract of the slice for the top, one corner a session
 source flow/scripts/slice_setup.tcl
 
+# Typical libraries, read as read_kit reads the other two corners
+proc read_typical_kit {} {
+    source $::env(PLATFORM_TCL)
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
+}
+
 set corner $::env(ABSTRACT_CORNER)
-read_kit $corner
+if {$corner eq "tt"} {
+    read_typical_kit
+} else {
+    read_kit $corner
+}
 read_db $stage_dir/6_dpl.odb
 set_flow_options
 

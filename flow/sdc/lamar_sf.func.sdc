@@ -50,10 +50,10 @@ set_output_delay {*}$reg_ref -max 5000 $reg_outputs
 set_output_delay {*}$reg_ref -min 0 $reg_outputs
 
 # Scan ports carry nothing in this mode, so they keep only a tenth of the period
-# outside and are timed to leave no endpoint open. Chain 3 shifts on clk_reg.
+# outside and are timed to leave no endpoint open. Chain 5 shifts on clk_reg.
 set core_chains {}
 for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
-    if {$chain != 3} {
+    if {$chain != 5} {
         lappend core_chains $chain
     }
 }
@@ -63,10 +63,10 @@ set_input_delay {*}$core_ref -max 111 $scan_core_inputs
 set_input_delay {*}$core_ref -min 0 $scan_core_inputs
 set_output_delay {*}$core_ref -max 111 $scan_core_outputs
 set_output_delay {*}$core_ref -min 0 $scan_core_outputs
-set_input_delay {*}$reg_ref -max 111 [get_ports {scan_in[3]}]
-set_input_delay {*}$reg_ref -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$reg_ref -max 111 [get_ports {scan_out[3]}]
-set_output_delay {*}$reg_ref -min 0 [get_ports {scan_out[3]}]
+set_input_delay {*}$reg_ref -max 111 [get_ports {scan_in[5]}]
+set_input_delay {*}$reg_ref -min 0 [get_ports {scan_in[5]}]
+set_output_delay {*}$reg_ref -max 111 [get_ports {scan_out[5]}]
+set_output_delay {*}$reg_ref -min 0 [get_ports {scan_out[5]}]
 
 # Resets
 # rst_n and rst_reg_n assert asynchronously into their reset synchronisers, whose

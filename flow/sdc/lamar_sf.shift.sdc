@@ -27,9 +27,9 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival clk]
 set reg_ref [at_mean_arrival clk_reg]
 
-# Ports on clk_reg: the register port and scan chain 3
-set reg_inputs [get_ports -filter "direction == input" {reg_* scan_in[3]}]
-set reg_outputs [get_ports -filter "direction == output" {reg_* scan_out[3]}]
+# Ports on clk_reg: the register port and scan chain 5
+set reg_inputs [get_ports -filter "direction == input" {reg_* scan_in[5]}]
+set reg_outputs [get_ports -filter "direction == output" {reg_* scan_out[5]}]
 set_input_delay {*}$reg_ref -max 4000 $reg_inputs
 set_input_delay {*}$reg_ref -min 0 $reg_inputs
 set_output_delay {*}$reg_ref -max 4000 $reg_outputs
@@ -38,7 +38,7 @@ set_output_delay {*}$reg_ref -min 0 $reg_outputs
 # Every other port on clk
 set core_chains {}
 for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
-    if {$chain != 3} {
+    if {$chain != 5} {
         lappend core_chains $chain
     }
 }

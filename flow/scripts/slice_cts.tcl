@@ -1,0 +1,181 @@
+# Slice clock tree and timing repair at both corners
+source flow/scripts/slice_setup.tcl
+source flow/scripts/slice_corners.tcl
+
+read_corners
+read_db $stage_dir/6_dpl.odb
+set_flow_options
+read_constraints $::env(SLICE_SDC)
+free_test_controls
+
+# The tree rises to M5, whose resistance is about a third of the platform's
+# clock wire estimate.
+set_wire_rc -clock -layer M5
+
+# Clock tree
+# The tree is built here in four stages: a root, branches, mids and leaves. Each clock gate is a leaf: it is sized up and
+# cloned so that it drives its registers directly, in step with the leaf
+# buffers of the ungated registers. clock_tree_synthesis gave 324 ps of
+# insertion at SS with a separate tree for the gates, delay buffers to
+# balance it and two levels under each gate. The SRAMs are leaves of their
+# own on the same tree.
+set block [ord::get_db_block]
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+# Groups of at most size items {x y payload}, split at the median of the
+# longer side
+proc bisect {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [bisect [lrange $sorted $half end] $size]]
+}
+
+proc centroid {group} {
+    set x 0
+    set y 0
+    foreach item $group {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# One buffer for each group of at most size loads, at the group's centroid.
+# Returns the new buffers' inputs.
+proc buffer_groups {iterms size cell name} {
+    set items [lmap iterm $iterms {concat [iterm_xy $iterm] [list $iterm]}]
+    set inputs {}
+    foreach group [bisect $items $size] {
+        lassign [centroid $group] x y
+        set loads [lmap item $group {sta::find_pin [[lindex $item 2] getName]}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $name -net_name ${name}_net]
+        set inst [sta::sta_to_db_inst $buffer]
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        lappend inputs [$inst findITerm A]
+    }
+    return $inputs
+}
+
+# Clock gates as leaves
+# ICGx5 has the input of ICGx1 and drives 24 registers with 55 ps of slew
+# at SS. Clones take the gate's enable and test enable.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    set net [[$gate findITerm GCLK] getNet]
+    set items [lmap iterm [clock_loads $net] {concat [iterm_xy $iterm] [list $iterm]}]
+    set index 0
+    foreach group [bisect $items 24] {
+        if {$index == 0} {
+            set target $gate
+        } else {
+            set target [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+            set output [odb::dbNet_create $block "[$net getName]_clone$index"]
+            $output setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$target findITerm GCLK] connect $output
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr clones
+        }
+        $target setLocation {*}[centroid $group]
+        $target setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: [llength $gates] sized to ICGx5, $clones clones"
+
+# Leaves of the ungated registers and of the SRAMs
+set clock [$block findNet clk]
+$clock setSigType CLOCK
+set registers {}
+set srams {}
+set gate_clocks {}
+foreach iterm [clock_loads $clock] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+        lappend gate_clocks $iterm
+    } elseif {[$master isBlock]} {
+        lappend srams $iterm
+    } else {
+        lappend registers $iterm
+    }
+}
+set leaves [buffer_groups $registers 28 BUFx12_ASAP7_75t_L clk_leaf]
+foreach iterm $srams {
+    lappend leaves {*}[buffer_groups [list $iterm] 1 BUFx8_ASAP7_75t_L clk_sram]
+}
+
+# Mids and branches
+set mids [buffer_groups [concat $gate_clocks $leaves] 12 BUFx16f_ASAP7_75t_L clk_mid]
+set branches [buffer_groups $mids 8 BUFx24_ASAP7_75t_L clk_branch]
+
+# Root at the centre of the branches
+# Beside the clock pin, the root's wire to the far branches gave them 58 ps
+# more delay than the near ones. The port's own wire to the centre costs
+# less than that.
+set root [lindex [buffer_groups $branches [llength $branches] BUFx24_ASAP7_75t_L clk_root] 0]
+puts "clock tree: [llength $leaves] leaves, [llength $mids] mids, [llength $branches] branches"
+
+detailed_placement
+estimate_parasitics -placement
+
+# Timing with the built tree
+read_built_constraints
+estimate_parasitics -placement
+report_clock_tree cts_tree
+report_corners cts_tree
+
+# Repair at both corners
+# The hold margin covers the gap between placement estimates and the
+# extracted wires, and the setup margin the loss to routing.
+repair_timing -setup -setup_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+check_supplies
+check_macros
+estimate_parasitics -placement
+check_constraints cts
+report_clock_tree cts
+report_corners cts
+write_stage 7_cts
