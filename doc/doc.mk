@@ -1,5 +1,5 @@
 # Layout pictures in the README, made from the placed databases by
-# flow/scripts/layout_image.tcl
+# flow/scripts/layout_image.tcl and the top's placement stage
 
 .PHONY: pictures
 pictures: doc/images/lamar_sf_slice_placed.png doc/images/lamar_sf_placed.png
@@ -9,7 +9,8 @@ doc/images/lamar_sf_slice_placed.png: build/lamar_sf_slice/6_dpl.odb flow/script
 	IMAGE_ODB=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
 
-doc/images/lamar_sf_placed.png: build/lamar_sf/6_place.odb flow/scripts/layout_image.tcl
+# The top's own placement stage draws its picture with the spine's cells
+# shown, which the generic script loses at this scale
+doc/images/lamar_sf_placed.png: build/lamar_sf/reports/6_place_small.png
 	@mkdir -p doc/images
-	IMAGE_ODB=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
+	cp $< $@
