@@ -41,6 +41,11 @@ set_input_delay {*}$core_ref -min 0 $cluster_inputs
 set_output_delay {*}$core_ref -max 444 $cluster_outputs
 set_output_delay {*}$core_ref -min 0 $cluster_outputs
 
+# Bit 63 of each multicast probe is spare and bit 62 is the top bit of a
+# table index that twelve entries never reach. The slice ties both low, so
+# the case analysis states the constant that the slice's view cannot show.
+set_case_analysis 0 [get_ports {clu*_prb_data[62] clu*_prb_data[63]}]
+
 # Register port
 set reg_inputs [get_ports -filter "direction == input" reg_*]
 set reg_outputs [get_ports -filter "direction == output" reg_*]

@@ -51,6 +51,10 @@ set_input_delay {*}$core_ref -min 0 $core_inputs
 set_output_delay {*}$core_ref -max 4000 $core_outputs
 set_output_delay {*}$core_ref -min 0 $core_outputs
 
+# The slice ties the spare bit and the unused top index bit of each multicast
+# probe low, as in functional mode
+set_case_analysis 0 [get_ports {clu*_prb_data[62] clu*_prb_data[63]}]
+
 # Register-port handshake
 # No chain crosses between the clocks, so the functional crossings carry no
 # shift data. They keep the functional bound of one core period, and hold is
