@@ -47,3 +47,15 @@ four-state-rejects:
 	! vvp -n $(FOUR_STATE_DIR)/broken.vvp > $(FOUR_STATE_DIR)/broken.log
 	grep -q "FOUR-STATE FAIL" $(FOUR_STATE_DIR)/broken.log
 	@echo "the four-state check rejected the copy without the reset"
+
+# SLVT share of each placed level and of the whole die (the specification
+# allows 35%), and once with a 5% limit, where it must fail
+VT_DATABASES := SLICE_ODB=build/lamar_sf_slice/6_dpl.odb TOP_ODB=build/lamar_sf/6_place.odb
+
+.PHONY: vt-share vt-share-rejects
+vt-share:
+	$(VT_DATABASES) openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
+
+vt-share-rejects:
+	! $(VT_DATABASES) SLVT_LIMIT_PCT=5 openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
+	@echo "the SLVT check rejected a 5% limit"
