@@ -47,6 +47,15 @@ there is no DRC count.
      - not run
      - 22,341 (spine)
      - `t1 <t1.rst>`_
+   * - ``t2``
+     - top, 6888fa0
+     - detailed placement
+     - +14.2
+     - 0
+     - +3.6
+     - not run
+     - 24,752 (spine), 3,633 in the spine rows
+     - `t2 <t2.rst>`_
    * - ``b1``
      - both, ae4ce77
      - bench, 11 runs
