@@ -141,12 +141,16 @@ package lamar_sf_ref_pkg;
     world_record     worlds[$];
     probe_record     open_probes[$];
     multicast_record binv;
+    longint          released_at;
+    bit [15:0]       invalidated_masks[$];
+    longint          invalidated_at[$];
 
     function new(bit [39:0] address);
       world_record first = new();
       point_t start = '0;
       line = address;
       base = 0;
+      released_at = -1;
       first.candidates.push_back(start);
       worlds.push_back(first);
       binv = null;
@@ -169,8 +173,10 @@ package lamar_sf_ref_pkg;
     bit              bad_set[int];
     bit              bad_line[bit [39:0]];
     bit [39:0]       set_lines[int][$];
+    longint          fill_times[int][$];
     bit              victim_expected[int];
     bit [39:0]       victim_line[int];
+    bit              victim_strict;
     int              responses;
     int              multicast_count;
     int              binv_count;
@@ -194,8 +200,10 @@ package lamar_sf_ref_pkg;
       bad_set.delete();
       bad_line.delete();
       set_lines.delete();
+      fill_times.delete();
       victim_expected.delete();
       victim_line.delete();
+      victim_strict = 1'b0;
       responses = 0;
       multicast_count = 0;
       binv_count = 0;
@@ -224,6 +232,14 @@ package lamar_sf_ref_pkg;
         set_lines[key].push_back(line);
       end
       return lines[line];
+    endfunction
+
+    // Fills of a set in the last few thousand cycles; the oldest bounds when
+    // a victim's lookup can have happened
+    function void note_fill(bit [39:0] line);
+      int key = set_key(slice_of(line), set_of(line));
+      fill_times[key].push_back(cycle);
+      while (fill_times[key].size() > 0 && fill_times[key][0] < cycle - 4000) void'(fill_times[key].pop_front());
     endfunction
 
     // Directory update rules
@@ -402,6 +418,8 @@ package lamar_sf_ref_pkg;
       update.kind = kind[1:0];
       update.core = core[3:0];
       record.updates.push_back(update);
+      if (kind == UPD_EVICT) record.released_at = cycle;
+      else note_fill(line);
 
       // Apply old updates once the line has nothing in flight, to keep the log short
       if (record.worlds.size() == 1 && record.worlds[0].candidates.size() == 1 && record.open_probes.size() == 0) begin
@@ -611,6 +629,8 @@ package lamar_sf_ref_pkg;
       int key = set_key(slice_of(line), set_of(line));
       int possible;
       int bad_ways;
+      longint since = fill_times.exists(key) && fill_times[key].size() > 0 ? fill_times[key][0] : cycle;
+      bit taken_before_inv = 1'b0;
 
       binv_count++;
       if (bad_line.exists(line))
@@ -619,6 +639,8 @@ package lamar_sf_ref_pkg;
         if (victim_line[slice] != line)
           error($sformatf("slice %0d chose victim %010h, expected %010h", slice, line, victim_line[slice]));
         victim_expected[slice] = 1'b0;
+      end else if (victim_strict) begin
+        error($sformatf("slice %0d took victim %010h where no victim was predicted", slice, line));
       end
 
       foreach (record.worlds[w]) begin
@@ -651,6 +673,14 @@ package lamar_sf_ref_pkg;
         next_worlds.push_back(world);
       end
 
+      // The fill may have taken the line while an INV probe of it waited for
+      // a credit, and that probe's response may come first. The INV leaves
+      // the line untracked either way, so the states stand.
+      foreach (record.invalidated_at[i])
+        if (record.invalidated_at[i] >= since && record.invalidated_masks[i] == entry.mask) taken_before_inv = 1'b1;
+      if (next_worlds.size() == 0 && taken_before_inv)
+        foreach (record.worlds[w]) next_worlds.push_back(record.worlds[w]);
+
       if (next_worlds.size() == 0) begin
         error($sformatf("slice %0d back-invalidated line %010h with mask %04h; model:%s",
                         slice, line, entry.mask, describe_all(record)));
@@ -667,7 +697,10 @@ package lamar_sf_ref_pkg;
       record.binv = entry;
       tidy(record, next_worlds);
 
-      // A victim is taken only from a set with no free way
+      // A victim is taken only from a set with no free way at its fill's
+      // lookup. A line released since the oldest recent fill of the set may
+      // still have been tracked then, because a multicast can wait for credits.
+      record.released_at = cycle;
       possible = 0;
       bad_ways = 0;
       begin
@@ -680,7 +713,7 @@ package lamar_sf_ref_pkg;
             continue;
           end
           other = lines[members[n]];
-          if (other == record) tracked = 1'b1;
+          if (other == record || other.released_at >= since) tracked = 1'b1;
           else begin
             foreach (other.worlds[w]) begin
               point_t states[$];
@@ -745,6 +778,7 @@ package lamar_sf_ref_pkg;
       end
       probe = probes[id];
       record = get_line(probe.line);
+      record.released_at = cycle;
       latency = int'(cycle - probe.accepted);
       trace(probe.line, $sformatf("response %06h for probe %0d; states:%s", data, id, describe_all(record)));
 
@@ -778,6 +812,14 @@ package lamar_sf_ref_pkg;
             foreach (world.candidates[i])
               if (world.candidates[i].probe_open) world.candidates[i] = complete_probe(world, world.candidates[i]);
             world.active = -1;
+          end
+          if (probe.inv && !entry.broadcast) begin
+            record.invalidated_masks.push_back(entry.mask);
+            record.invalidated_at.push_back(cycle);
+            if (record.invalidated_at.size() > 4) begin
+              void'(record.invalidated_masks.pop_front());
+              void'(record.invalidated_at.pop_front());
+            end
           end
           world.owner.delete(id);
         end else if (world.kinds.exists(id)) begin

@@ -201,6 +201,18 @@ module lamar_sf_tb;
     longint    due;
   } answer_t;
 
+  // One directory way, kept for the sets whose victims are predicted
+  typedef struct packed {
+    bit        valid;
+    bit        bad;
+    bit        nru;
+    bit [15:0] mask;
+    bit [39:0] line;
+  } way_entry_t;
+
+  way_entry_t way_table [int];
+  int         victim_pointer [8];
+
   // Cluster-cache banks
   bit [31:0]    core_bits [bit [39:0]];
   update_item_t upd_queue [8][$];
@@ -228,6 +240,8 @@ module lamar_sf_tb;
   longint       first_upd_ready [8];
   longint       first_upd_accept [8];
   bit [39:0]    pool [8][$];
+  bit           freed_lines [8][bit [39:0]];
+  longint       multicast_at [bit [39:0]];
 
   // Traffic knobs
   int  answer_delay_max = 6;
@@ -257,6 +271,13 @@ module lamar_sf_tb;
   longint      first_prb_accept = 0;
   bit          prb_ready_low_seen = 1'b0;
   bit          rsp_valid_seen = 1'b0;
+  longint      answered_at [int];
+  bit          late_reported [int];
+  longint      hold_seen_at = 0;
+
+  // Register values each slice must hold at the end of a run
+  bit [31:0]   expected_sbe [8];
+  bit [31:0]   expected_dbe [8];
 
   // Edge bookkeeping
   bit reset_low_last_edge = 1'b0;
@@ -400,16 +421,30 @@ module lamar_sf_tb;
   function automatic update_item_t stream_update(int port);
     update_item_t item = '0;
     int step = stream_step[port];
+    int owner;
     stream_step[port]++;
     item.modified = 1'b1;
     if (stream_mode[port] == 1) begin
       item.line = make_line(3'(port), 8'd200, 29'h100 + 29'(step % 4));
       item.kind = ((step / 4) % 2 == 0) ? 2'(UPD_FILL_E) : 2'(UPD_EVICT);
       item.core = 4'((step / 8) % 16);
-    end else begin
+    end else if (stream_mode[port] == 2) begin
       item.line = make_line(3'(port), 8'(step % 64), 29'h200);
       item.kind = ((step / 64) % 2 == 0) ? 2'(UPD_FILL_E) : 2'(UPD_EVICT);
       item.core = 4'((step / 128) % 16);
+    end else begin
+      // Walk the pool: the owner evicts a held line, else a free core takes it
+      item.line = pool[port][step % pool[port].size()];
+      owner = writer_of(item.line);
+      if (owner >= 0) begin
+        if (core_state(item.line, owner) == ST_E) set_core_state(item.line, owner, ST_M);
+        item.kind = 2'(UPD_EVICT);
+        item.core = 4'(owner);
+      end else begin
+        item.kind = 2'(UPD_FILL_E);
+        item.core = 4'(step % 16);
+        for (int c = 0; c < 16 && core_state(item.line, int'(item.core)) != ST_I; c++) item.core = 4'(step + c);
+      end
     end
     return item;
   endfunction
@@ -492,7 +527,13 @@ module lamar_sf_tb;
       slice_done[p] = 0;
       first_upd_ready[p] = 0;
       first_upd_accept[p] = 0;
+      expected_sbe[p] = 32'h0;
+      expected_dbe[p] = 32'h0;
+      freed_lines[p].delete();
     end
+    late_reported.delete();
+    way_table.delete();
+    for (int p = 0; p < 8; p++) victim_pointer[p] = 0;
   endfunction
 
   function automatic bit quiet();
@@ -502,6 +543,114 @@ module lamar_sf_tb;
           answers[p].size() != 0 || answer_sent[p]) return 1'b0;
     return 1'b1;
   endfunction
+
+  // Victim prediction. Only valid while every operation on the slice is
+  // issued alone, so that each write buffer is empty when a fill looks up.
+  function automatic int way_key(bit [39:0] line, int way);
+    return (int'(slice_of(line)) * 256 + int'(set_of(line))) * 8 + way;
+  endfunction
+
+  function automatic way_entry_t way_get(bit [39:0] line, int way);
+    int key = way_key(line, way);
+    return way_table.exists(key) ? way_table[key] : way_entry_t'(0);
+  endfunction
+
+  function automatic void way_write(bit [39:0] line, int way, way_entry_t entry);
+    way_entry_t mate = way_get(line, way ^ 1);
+    entry.nru = 1'b1;
+    way_table[way_key(line, way)] = entry;
+    if (!mate.bad) begin
+      mate.nru = 1'b0;
+      way_table[way_key(line, way ^ 1)] = mate;
+    end
+  endfunction
+
+  function automatic int way_of(bit [39:0] line);
+    way_entry_t entry;
+    for (int w = 0; w < 8; w++) begin
+      entry = way_get(line, w);
+      if (entry.valid && !entry.bad && entry.line == line) return w;
+    end
+    return -1;
+  endfunction
+
+  // Way that a fill of an untracked line takes; replaces is set for a victim
+  function automatic int way_choice(bit [39:0] line, output bit replaces);
+    way_entry_t entry;
+    int pointer = victim_pointer[slice_of(line)];
+    replaces = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      entry = way_get(line, w);
+      if (!entry.bad && !entry.valid) return w;
+    end
+    replaces = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      entry = way_get(line, (pointer + i) % 8);
+      if (!entry.bad && !entry.nru) return (pointer + i) % 8;
+    end
+    entry = way_get(line, pointer);
+    return entry.bad ? -1 : pointer;
+  endfunction
+
+  // Apply an update to the way model; returns the way written, or -1
+  function automatic int way_update(bit [39:0] line, int kind, int core, bit make_bad = 1'b0);
+    int slice = int'(slice_of(line));
+    int way = way_of(line);
+    bit replaces;
+    way_entry_t entry;
+    if (way >= 0) begin
+      entry = way_get(line, way);
+      if (kind == UPD_EVICT) entry.mask[core] = 1'b0;
+      else entry.mask[core] = 1'b1;
+      if (entry.mask == 16'h0) entry.valid = 1'b0;
+      way_write(line, way, entry);
+      return way;
+    end
+    if (kind == UPD_EVICT) return -1;
+    way = way_choice(line, replaces);
+    if (way < 0) begin
+      bench_error($sformatf("no way can take line %010h", line));
+      return -1;
+    end
+    if (replaces) begin
+      entry = way_get(line, way);
+      model.expect_victim(slice, entry.line);
+      victim_pointer[slice] = (victim_pointer[slice] + 1) % 8;
+    end
+    entry = '0;
+    entry.valid = 1'b1;
+    entry.bad = make_bad;
+    entry.line = line;
+    entry.mask[core] = 1'b1;
+    way_write(line, way, entry);
+    return way;
+  endfunction
+
+  // Probe IDs waiting too long, counted from acceptance or from the end of
+  // the last deliberate hold of answers, credits or responses
+  localparam int ID_WAIT_LIMIT = 2000;
+
+  function automatic bit holding();
+    if (hold_rsp_ready) return 1'b1;
+    for (int p = 0; p < 8; p++) if (hold_answers[p] || hold_probes[p]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    longint start;
+    if (checks_on && !finished && rst_n) begin
+      if (holding()) hold_seen_at = cycle;
+      if (cycle % 50 == 0)
+        foreach (model.probes[id]) begin
+          start = model.probes[id].accepted > hold_seen_at ? model.probes[id].accepted : hold_seen_at;
+          if (cycle - start > ID_WAIT_LIMIT && !late_reported.exists(id)) begin
+            late_reported[id] = 1'b1;
+            bench_error($sformatf("probe ID %0d (line %010h) has no response %0d cycles after the port took it",
+                                  id, model.probes[id].line, cycle - model.probes[id].accepted));
+          end
+        end
+    end
+  end
 
   // Port observation at each edge: transfers are judged on the values
   // before the edge, then the next inputs are computed and driven
@@ -525,6 +674,7 @@ module lamar_sf_tb;
     item.index = data[62:58];
     item.take_at = cycle + longint'($urandom_range(take_delay_max));
     bank_probes[port].push_back(item);
+    multicast_at[item.line] = cycle;
     model.multicast_seen(port, int'(item.index), item.line, int'(item.kind), item.mask);
   endfunction
 
@@ -571,6 +721,8 @@ module lamar_sf_tb;
       latency = model.response_seen(sock_rsp_data);
       latency_of[int'(sock_rsp_data[9:0])] = latency;
       if (latency >= 0) begin
+        answered_at[int'(sock_rsp_data[9:0])] = cycle;
+        late_reported.delete(int'(sock_rsp_data[9:0]));
         id_busy.delete(int'(sock_rsp_data[9:0]));
         responses_out++;
         slice_done[sock_rsp_data[16:14]]++;
@@ -694,10 +846,11 @@ module lamar_sf_tb;
       // Answers go out one a cycle while the bank holds a response credit
       for (int p = 0; p < 8; p++) begin
         answer_sent[p] = 1'b0;
-        if (!hold_answers[p] && answer_credits[p] > 0) begin
+        if (answer_credits[p] > 0) begin
           found = 1'b0;
           foreach (answers[p][k]) begin
-            if (!found && answers[p][k].due <= cycle) begin
+            if (!found && answers[p][k].due <= cycle &&
+                (!hold_answers[p] || freed_lines[p].exists(answers[p][k].line))) begin
               answer_last[p] = answers[p][k];
               answers[p].delete(k);
               found = 1'b1;
@@ -766,10 +919,10 @@ module lamar_sf_tb;
   // Stop early once the run has clearly failed
   always @(negedge clk) if (!finished && total_errors() >= error_limit) end_run();
 
-  task automatic wait_quiet(int limit = 20000);
+  task automatic wait_quiet(int limit = 20000, int calm_cycles = 20);
     int calm = 0;
     int waited = 0;
-    while (calm < 20) begin
+    while (calm < calm_cycles) begin
       @(negedge clk);
       waited++;
       calm = quiet() ? calm + 1 : 0;
@@ -857,7 +1010,10 @@ module lamar_sf_tb;
   // Probe every listed line once; the scoreboard checks each against the cores
   task automatic sweep(bit [39:0] lines[$]);
     int id;
-    foreach (lines[i]) send_probe(lines[i], 1'b0, id);
+    foreach (lines[i]) begin
+      send_probe(lines[i], 1'b0, id);
+      if (i % 256 == 255) wait_quiet();
+    end
     wait_quiet();
   endtask
 
@@ -881,6 +1037,7 @@ module lamar_sf_tb;
     wait_quiet();
     for (int p = 0; p < 8; p++)
       if (model.victim_pending(p)) bench_error($sformatf("expected victim of slice %0d was never taken", p));
+    check_slice_counters();
     end_run();
   endtask
 
@@ -943,10 +1100,13 @@ module lamar_sf_tb;
   // Directed race scenarios from tests/cases
   bit [63:0] scenario [0:1023];
 
-  task automatic run_scenarios(string file);
+  // Each step's slice is moved up by rotation, so that repeated passes give
+  // every slice every scenario
+  task automatic run_scenarios(string file, int rotation);
     bit [63:0] word;
     bit [39:0] line;
     bit [39:0] used[$];
+    bit [2:0] slice;
     int op;
     int id;
     int count = 0;
@@ -962,7 +1122,8 @@ module lamar_sf_tb;
       if (op == 0) break;
       count++;
       wait_cycles(int'(word[59:52]));
-      line = make_line(word[46:44], word[35:28], 29'(word[27:0]));
+      slice = 3'(int'(word[46:44]) + rotation);
+      line = make_line(slice, word[35:28], 29'(word[27:0]));
       case (op)
         1: begin
           send_update(line, int'(word[41:40]), int'(word[39:36]), word[48]);
@@ -973,17 +1134,17 @@ module lamar_sf_tb;
           used.push_back(line);
         end
         4: wait_quiet();
-        5: hold_answers[word[46:44]] = word[48];
+        5: hold_answers[slice] = word[48];
         6: begin
           sweep(used);
           used.delete();
         end
-        7: model.expect_victim(int'(word[46:44]), line);
+        7: model.expect_victim(int'(slice), line);
         8: $display("scenario %0d at cycle %0d", word[27:0], cycle);
         default: ;
       endcase
     end
-    $display("%0d scenario steps run", count);
+    $display("%0d scenario steps run with the slices moved up by %0d", count, rotation);
   endtask
 
   task automatic measure_probe_rate(int cycles, output int pct);
@@ -994,14 +1155,6 @@ module lamar_sf_tb;
     pct = int'((probes_in - start) * 100 / cycles);
   endtask
 
-  task automatic measure_update_rate(int port, int cycles, output int pct);
-    longint start;
-    wait_cycles(100);
-    start = upd_accepted[port];
-    wait_cycles(cycles);
-    pct = int'((upd_accepted[port] - start) * 100 / cycles);
-  endtask
-
   task automatic start_mixed_traffic(int updates, int probes);
     for (int p = 0; p < 8; p++) update_pct[p] = updates;
     probe_pct = probes;
@@ -1010,11 +1163,13 @@ module lamar_sf_tb;
 
   // Spine registers read during traffic must stay exact
   bit register_reader_on = 1'b0;
+  bit register_reader_busy = 1'b0;
 
   task automatic register_reader();
     bit [31:0] value;
     bit [31:0] last_probes = 32'h0;
     int slice = 0;
+    register_reader_busy = 1'b1;
     while (register_reader_on) begin
       reg_expect(8'h00, ID_VALUE, "ID");
       reg_expect(8'h01, STATUS_READY, "STATUS");
@@ -1023,6 +1178,18 @@ module lamar_sf_tb;
       last_probes = value;
       reg_expect(slice_reg(slice, 0), {11'h0, 5'h0, 3'h0, 4'h0, 5'h0, 1'b1, 3'(slice)}, "SLICE_STATUS", 32'h0000_000F);
       slice = (slice + 1) % 8;
+    end
+    register_reader_busy = 1'b0;
+  endtask
+
+  // Every slice's error registers hold what the run injected, and each
+  // slice counted exactly the probes it answered
+  task automatic check_slice_counters();
+    while (register_reader_busy) wait_cycles(1);
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(slice_reg(s, 1), expected_sbe[s], $sformatf("SBE_COUNT of slice %0d at the end", s));
+      reg_expect(slice_reg(s, 2), expected_dbe[s], $sformatf("DBE_LOG of slice %0d at the end", s));
+      reg_expect(slice_reg(s, 4), 32'(slice_done[s]), $sformatf("PROBES_DONE of slice %0d at the end", s));
     end
   endtask
 
@@ -1076,87 +1243,235 @@ module lamar_sf_tb;
     finish_run();
   endtask
 
+  // Update streams run on every slice at once, since slices share nothing
+  // on the update side
+  task automatic measure_all_update_rates(int mode, output int worst);
+    longint start[8];
+    int rate;
+    string kind = mode == 1 ? "same-set" : "different-set";
+    for (int p = 0; p < 8; p++) begin
+      stream_step[p] = 0;
+      stream_mode[p] = mode;
+    end
+    wait_cycles(100);
+    for (int p = 0; p < 8; p++) start[p] = upd_accepted[p];
+    wait_cycles(1000);
+    worst = 100;
+    for (int p = 0; p < 8; p++) begin
+      rate = int'((upd_accepted[p] - start[p]) / 10);
+      stream_mode[p] = 0;
+      $display("slice %0d %s update rate %0d per 100 cycles", p, kind, rate);
+      if (mode == 1 && rate != 100)
+        bench_error($sformatf("same-set update rate of slice %0d is %0d per 100 cycles, expected 100", p, rate));
+      if (mode == 2 && rate < 75)
+        bench_error($sformatf("different-set update rate of slice %0d is %0d per 100 cycles, expected at least 75", p, rate));
+      if (rate < worst) worst = rate;
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_streams();
     int rate;
+    longint start;
     power_on();
 
-    stream_mode[0] = 1;
-    measure_update_rate(0, 1000, rate);
-    stream_mode[0] = 0;
+    measure_all_update_rates(1, rate);
     $display("FIGURE same_set_update_rate_pct %0d", rate);
-    if (rate < 100) bench_error($sformatf("same-set update rate %0d per 100 cycles, expected one a cycle", rate));
-    wait_quiet();
-
-    stream_mode[1] = 2;
-    measure_update_rate(1, 1000, rate);
-    stream_mode[1] = 0;
+    measure_all_update_rates(2, rate);
     $display("FIGURE diff_set_update_rate_pct %0d", rate);
-    // Assumption: "near four in five" is read as at least 75 in 100
-    if (rate < 75) bench_error($sformatf("different-set update rate %0d per 100 cycles, expected near 80", rate));
-    wait_quiet();
 
-    // Every probe to one slice, all missing
-    probe_stream = 1'b1;
-    stream_misses = 1'b1;
-    probe_stream_slice = 6;
-    measure_probe_rate(1000, rate);
-    probe_stream = 1'b0;
-    $display("one-slice probe rate %0d per 100 cycles", rate);
-    if (rate < 100) bench_error($sformatf("probes to one slice taken at %0d per 100 cycles, expected one a cycle", rate));
+    // Every probe to one slice, all missing, one offered every cycle
+    for (int s = 0; s < 8; s++) begin
+      probe_stream = 1'b1;
+      stream_misses = 1'b1;
+      probe_stream_slice = s;
+      wait_cycles(50);
+      start = probes_in;
+      wait_cycles(400);
+      probe_stream = 1'b0;
+      $display("slice %0d alone takes %0d probes in 400 cycles", s, probes_in - start);
+      if (probes_in - start != 400)
+        bench_error($sformatf("probes to slice %0d alone taken at %0d in 400 cycles, expected one a cycle", s, probes_in - start));
+      wait_quiet();
+    end
+
+    // Different-set updates on every slice, mixed with probes of the same
+    // lines, so that write-buffer words are drained, replaced and bypassed
+    // while multicast masks are checked
+    for (int p = 0; p < 8; p++) begin
+      pool[p].delete();
+      for (int i = 0; i < 96; i++) pool[p].push_back(make_line(3'(p), 8'((i % 48) * 37 + 5), 29'h300 + 29'(i / 48)));
+    end
+    miss_pct = 10;
+    inv_pct = 40;
+    probe_pct = 40;
+    for (int p = 0; p < 8; p++) begin
+      stream_step[p] = 0;
+      stream_mode[p] = 3;
+    end
+    wait_cycles(1500);
+    stop_traffic();
     wait_quiet();
+    sweep_pool();
     finish_run();
   endtask
 
   task automatic test_races();
-    power_on();
     answer_delay_max = 4;
-    run_scenarios("tests/cases/lamar_races.hex");
+    for (int rotation = 0; rotation < 8; rotation++) begin
+      power_on();
+      run_scenarios("tests/cases/lamar_races.hex", rotation);
+      wait_quiet();
+      for (int p = 0; p < 8; p++)
+        if (model.victim_pending(p)) bench_error($sformatf("expected victim of slice %0d was never taken", p));
+    end
     finish_run();
   endtask
 
-  task automatic test_full();
+  // Six full sets of owned lines, then the bank keeps its two credits, so
+  // every table entry and replay entry of the slice is taken
+  task automatic full_table(int slice, int ptt);
     bit [39:0] lines[$];
     bit [31:0] status;
     int id;
-    int ptt;
-    probe_pool[2] = 2;
-    power_on();
-    reg_read(slice_reg(2, 0), status);
-    ptt = int'(status[20:16]);
-
-    // Six full sets of owned lines in slice 2
     for (int s = 0; s < 6; s++)
       for (int t = 0; t < 8; t++) begin
-        lines.push_back(make_line(3'd2, 8'(10 + s), 29'(16 + t)));
+        lines.push_back(make_line(3'(slice), 8'(10 + s), 29'(16 + t)));
         send_update(lines[$], UPD_FILL_E, (s * 8 + t) % 16, 1'b1);
       end
     wait_quiet();
 
-    // The bank keeps its two credits, so every table entry stays open
-    hold_probes[2] = 1'b1;
+    hold_probes[slice] = 1'b1;
     prb_ready_low_seen = 1'b0;
     foreach (lines[i]) send_probe(lines[i], 1'b1, id);
     wait_cycles(100);
-    for (int t = 0; t < 3; t++) send_update(make_line(3'd2, 8'(10 + t), 29'(40 + t)), UPD_FILL_S, t, 1'b0);
-    wait_cycles(300);
-    reg_read(slice_reg(2, 0), status);
-    $display("slice 2 with credits withheld: %0d of %0d table entries, %0d replay entries",
-             status[8:4], status[20:16], status[12:9]);
-    if (status[8:4] != 5'(ptt)) bench_error($sformatf("only %0d of %0d table entries in use", status[8:4], ptt));
-    if (status[12:9] != 4'd8) bench_error($sformatf("only %0d of 8 replay entries in use", status[12:9]));
-    if (!prb_ready_low_seen) bench_error("sock_prb_ready never fell with slice 2 full");
-    hold_probes[2] = 1'b0;
+    for (int t = 0; t < 3; t++) send_update(make_line(3'(slice), 8'(10 + t), 29'(40 + t)), UPD_FILL_S, t, 1'b0);
+    wait_cycles(150);
+    reg_read(slice_reg(slice, 0), status);
+    $display("slice %0d with credits withheld: %0d of %0d table entries, %0d replay entries",
+             slice, status[8:4], status[20:16], status[12:9]);
+    if (status[8:4] != 5'(ptt))
+      bench_error($sformatf("slice %0d has only %0d of %0d table entries in use", slice, status[8:4], ptt));
+    if (status[12:9] != 4'd8) bench_error($sformatf("slice %0d has only %0d of 8 replay entries in use", slice, status[12:9]));
+    if (!prb_ready_low_seen) bench_error($sformatf("sock_prb_ready never fell with slice %0d full", slice));
+    hold_probes[slice] = 1'b0;
     wait_quiet();
     sweep(lines);
+  endtask
 
-    // Responses held back while one slice takes missing probes
-    hold_rsp_ready = 1'b1;
-    rsp_valid_seen = 1'b0;
-    for (int i = 0; i < 60; i++) send_probe(miss_line(5), 1'($urandom_range(1)), id);
-    wait_cycles(400);
-    if (!rsp_valid_seen) bench_error("no socket response was offered while sock_rsp_ready was low");
-    hold_rsp_ready = 1'b0;
+  // The table is full and its answers are held. Probes wait behind it in
+  // the listed order: a probe of a line with no entry waits for a free
+  // entry, one of a line in the table waits for that line. The lines are
+  // then freed one at a time, out of order.
+  localparam int WAITER_BOUND = 16;
+
+  task automatic replay_round(int slice, int ptt, int queue_lines[8], int freed_order[4]);
+    bit [39:0] owned[$];
+    bit [31:0] status;
+    int first[$];
+    int queued[8];
+    int entry_waiters[$];
+    int id;
+    int gap;
+    int waited;
+    string gaps = "";
+    for (int i = 0; i < ptt + 3; i++) begin
+      int core = i % 16;
+      owned.push_back(make_line(3'(slice), 8'(100 + i), 29'h700 + 29'(i)));
+      while (core_state(owned[i], core) != ST_I) core = (core + 1) % 16;
+      send_update(owned[i], UPD_FILL_E, core, 1'b1);
+    end
     wait_quiet();
+
+    hold_answers[slice] = 1'b1;
+    freed_lines[slice].delete();
+    for (int i = 0; i < ptt; i++) begin
+      send_probe(owned[i], 1'b1, id);
+      first.push_back(id);
+    end
+    wait_cycles(40);
+    foreach (queue_lines[i]) begin
+      send_probe(owned[queue_lines[i]], 1'(i % 2), queued[i]);
+      if (queue_lines[i] >= ptt) entry_waiters.push_back(queue_lines[i]);
+    end
+    wait_cycles(30);
+    reg_read(slice_reg(slice, 0), status);
+    if (status[8:4] != 5'(ptt) || status[12:9] != 4'd8)
+      bench_error($sformatf("slice %0d holds %0d table entries and %0d replay entries, expected %0d and 8",
+                            slice, status[8:4], status[12:9], ptt));
+
+    // Each waiter of a freed line gets through at once, and the oldest
+    // probe waiting for an entry takes the entry that retired
+    foreach (freed_order[k]) begin
+      int line_index = freed_order[k];
+      freed_lines[slice][owned[line_index]] = 1'b1;
+      wait_response(first[line_index], 400);
+      foreach (queue_lines[i]) begin
+        if (queue_lines[i] != line_index) continue;
+        wait_response(queued[i], 200);
+        gap = int'(answered_at[queued[i]] - answered_at[first[line_index]]);
+        gaps = {gaps, $sformatf(" %0d", gap)};
+        if (gap > WAITER_BOUND)
+          bench_error($sformatf("slice %0d answered probe %0d, waiting for line %010h, %0d cycles after the line was freed",
+                                slice, queued[i], owned[line_index], gap));
+      end
+      if (entry_waiters.size() > 0) begin
+        bit [39:0] line = owned[entry_waiters.pop_front()];
+        waited = 0;
+        while (!multicast_at.exists(line) && waited < 200) begin
+          wait_cycles(1);
+          waited++;
+        end
+        gap = multicast_at.exists(line) ? int'(multicast_at[line] - answered_at[first[line_index]]) : 9999;
+        gaps = {gaps, $sformatf("/%0d", gap)};
+        if (gap > WAITER_BOUND)
+          bench_error($sformatf("slice %0d sent the multicast of the oldest probe waiting for an entry %0d cycles after one retired",
+                                slice, gap));
+      end
+    end
+    $display("slice %0d: waiters answered, and entry waiters multicast, this many cycles after their line or entry was freed:%s",
+             slice, gaps);
+    hold_answers[slice] = 1'b0;
+    freed_lines[slice].delete();
+    wait_quiet();
+    sweep(owned);
+  endtask
+
+  // A second waiter of a line becomes ready only after the first is done,
+  // by which time an older probe has taken the freed entry
+  task automatic replay_order(int slice, int ptt);
+    replay_round(slice, ptt, '{ptt, 0, 1, ptt + 1, 2, 3, ptt + 2, 3}, '{3, 1, 2, 0});
+    replay_round(slice, ptt, '{0, 1, 0, 1, 2, 3, 2, 3}, '{2, 0, 3, 1});
+  endtask
+
+  // With sock_rsp_ready low, every slice's response queue fills behind the
+  // spine's queues. Each round moves the queue pointers on by one.
+  task automatic response_rounds(int rounds);
+    int id;
+    for (int r = 0; r < rounds; r++) begin
+      hold_rsp_ready = 1'b1;
+      rsp_valid_seen = 1'b0;
+      prb_ready_low_seen = 1'b0;
+      for (int i = 0; i < 33; i++)
+        for (int s = 0; s < 8; s++) send_probe(miss_line(s), 1'($urandom_range(1)), id);
+      wait_cycles(250);
+      if (!rsp_valid_seen) bench_error("no socket response was offered while sock_rsp_ready was low");
+      if (!prb_ready_low_seen) bench_error("sock_prb_ready stayed high with sock_rsp_ready held low");
+      hold_rsp_ready = 1'b0;
+      wait_quiet();
+    end
+  endtask
+
+  task automatic test_full();
+    bit [31:0] status;
+    int ptt;
+    for (int p = 0; p < 8; p++) probe_pool[p] = 2;
+    power_on();
+    reg_read(slice_reg(0, 0), status);
+    ptt = int'(status[20:16]);
+    for (int s = 0; s < 8; s++) full_table(s, ptt);
+    for (int s = 0; s < 8; s++) replay_order(s, ptt);
+    response_rounds(8);
     finish_run();
   endtask
 
@@ -1164,82 +1479,216 @@ module lamar_sf_tb;
     return (32'(1) << 14) | (32'(invert_second) << 13) | (32'(invert_first) << 12) | 32'(second << 6) | 32'(first);
   endfunction
 
-  task automatic test_ecc();
+  // A fill issued alone, with its victim taken from the way model
+  task automatic fill_alone(bit [39:0] line, int kind, int core, bit make_bad = 1'b0);
+    void'(way_update(line, kind, core, make_bad));
+    send_update(line, kind, core, kind == UPD_FILL_E);
+    wait_quiet(20000, 8);
+    if (model.victim_pending(slice_of(line)))
+      bench_error($sformatf("fill of line %010h did not take the predicted victim", line));
+  endtask
+
+  task automatic ecc_slice(int slice);
     bit [39:0] line;
-    bit [39:0] bad;
     bit [39:0] set_lines[$];
     bit [31:0] word;
+    bit [7:0]  dbe_set = 8'h5A + 8'(slice * 8'h2F);
+    bit [7:0]  spread_set = dbe_set ^ 8'h40;
+    int bad_way = (slice + 4) % 8;
+    int pointer;
+    int core;
     int id;
-    power_on();
 
     // Single-bit error in a tag bit: corrected, counted once, scrubbed.
-    // Assumption: ECC_INJECT reads back as written and only bit 14 clears on
-    // use, and the scrub of an idle set lands before its next lookup.
-    line = make_line(3'd1, 8'd40, 29'h321);
-    word = inject_word(3, 0, 1'b1, 1'b0);
-    reg_write_value(slice_reg(1, 3), word);
-    reg_expect(slice_reg(1, 3), word, "ECC_INJECT armed");
+    // Assumption: the scrub of an idle set lands before its next lookup.
+    line = make_line(3'(slice), 8'd40, 29'h321);
+    word = inject_word(3 + slice, 0, 1'b1, 1'b0);
+    reg_write_value(slice_reg(slice, 3), word);
+    reg_expect(slice_reg(slice, 3), word, "ECC_INJECT armed");
     send_update(line, UPD_FILL_S, 2, 1'b0);
     wait_quiet();
-    reg_expect(slice_reg(1, 3), word & ~32'h4000, "ECC_INJECT after use");
-    reg_expect(slice_reg(1, 1), 32'd0, "SBE_COUNT before lookup");
+    reg_expect(slice_reg(slice, 3), word & ~32'h4000, "ECC_INJECT after use");
+    reg_expect(slice_reg(slice, 1), 32'd0, "SBE_COUNT before lookup");
     send_probe(line, 1'b0, id);
     wait_quiet();
-    reg_expect(slice_reg(1, 1), 32'd1, "SBE_COUNT after one lookup");
+    reg_expect(slice_reg(slice, 1), 32'd1, "SBE_COUNT after one lookup");
     send_probe(line, 1'b0, id);
     wait_quiet();
-    reg_expect(slice_reg(1, 1), 32'd1, "SBE_COUNT after scrub");
+    reg_expect(slice_reg(slice, 1), 32'd1, "SBE_COUNT after scrub");
 
-    // Single-bit error in the core-valid mask (core 5 bit)
-    line = make_line(3'd1, 8'd41, 29'h322);
-    reg_write_value(slice_reg(1, 3), inject_word(31 + 5, 0, 1'b1, 1'b0));
+    // Single-bit error in a core-valid bit of another core
+    line = make_line(3'(slice), 8'd41, 29'h322);
+    reg_write_value(slice_reg(slice, 3), inject_word(31 + (slice + 5) % 16, 0, 1'b1, 1'b0));
     send_update(line, UPD_FILL_E, 4, 1'b1);
     wait_quiet();
     send_probe(line, 1'b1, id);
     wait_quiet();
-    reg_expect(slice_reg(1, 1), 32'd2, "SBE_COUNT after the mask error");
-    reg_expect(slice_reg(1, 2), 32'd0, "DBE_LOG after single-bit errors");
+    expected_sbe[slice] = 32'd2;
+    reg_expect(slice_reg(slice, 1), 32'd2, "SBE_COUNT after the mask error");
+    reg_expect(slice_reg(slice, 2), 32'd0, "DBE_LOG after single-bit errors");
 
-    // Double-bit error in a valid entry of slice 3, set 77, way 0
-    bad = make_line(3'd3, 8'd77, 29'h500);
-    reg_write_value(slice_reg(3, 3), inject_word(48, 50, 1'b1, 1'b1));
-    send_update(bad, UPD_FILL_S, 0, 1'b0);
-    wait_quiet();
-    model.mark_bad(bad);
-    send_probe(bad, 1'b0, id);
-    wait_quiet();
-    reg_expect(slice_reg(3, 2), 32'h8000_0000 | 32'd77, "DBE_LOG");
-
-    // Seven good ways fill without a victim; the eighth fill takes way 2,
-    // the first clear NRU bit from the pointer once the bad way 0 is skipped
-    for (int t = 1; t <= 7; t++) begin
-      set_lines.push_back(make_line(3'd3, 8'd77, 29'h500 + 29'(t)));
-      send_update(set_lines[$], UPD_FILL_E, t, 1'b1);
+    // Double-bit error in way bad_way of a set, logged with its way and set
+    for (int w = 0; w < bad_way; w++) begin
+      set_lines.push_back(make_line(3'(slice), dbe_set, 29'h500 + 29'(w)));
+      fill_alone(set_lines[$], UPD_FILL_S, w);
     end
-    wait_quiet();
-    if (model.binv_count != 0) bench_error("a fill into a set with seven free good ways took a victim");
-    model.expect_victim(3, set_lines[1]);
-    set_lines.push_back(make_line(3'd3, 8'd77, 29'h508));
-    send_update(set_lines[$], UPD_FILL_S, 8, 1'b0);
-    wait_quiet();
-    if (model.victim_pending(3)) bench_error("the eighth fill into the set took no victim");
-
-    send_probe(bad, 1'b1, id);
-    send_probe(set_lines[4], 1'b0, id);
-    send_probe(set_lines[5], 1'b1, id);
-    wait_quiet();
-    sweep(set_lines);
-
-    // A second double-bit error leaves the log as it was
-    line = make_line(3'd3, 8'd90, 29'h600);
-    reg_write_value(slice_reg(3, 3), inject_word(48, 50, 1'b1, 1'b1));
-    send_update(line, UPD_FILL_S, 1, 1'b0);
-    wait_quiet();
+    line = make_line(3'(slice), dbe_set, 29'h5F0);
+    reg_write_value(slice_reg(slice, 3), inject_word(48, 50, 1'b1, 1'b1));
+    fill_alone(line, UPD_FILL_S, 15, 1'b1);
     model.mark_bad(line);
     send_probe(line, 1'b0, id);
     wait_quiet();
-    reg_expect(slice_reg(3, 2), 32'h8000_0000 | 32'd77, "DBE_LOG after a second error");
+    expected_dbe[slice] = 32'h8000_0000 | 32'(bad_way << 16) | 32'(dbe_set);
+    reg_expect(slice_reg(slice, 2), expected_dbe[slice], $sformatf("DBE_LOG of slice %0d", slice));
+
+    // The good ways fill, then every further fill takes the predicted victim
+    for (int t = 0; t < 13 - bad_way; t++) begin
+      set_lines.push_back(make_line(3'(slice), dbe_set, 29'h510 + 29'(t)));
+      fill_alone(set_lines[$], UPD_FILL_S, t % 15);
+    end
+
+    // Three bad ways two apart from the pointer put the first clear NRU bit
+    // up to seven ways from it. Fills of this empty set go to ways 0 to 7 in turn.
+    pointer = victim_pointer[slice];
+    for (int k = 0; k < 8; k++) begin
+      line = make_line(3'(slice), spread_set, 29'h600 + 29'(k));
+      if (k == pointer || k == (pointer + 2) % 8 || k == (pointer + 4) % 8) begin
+        reg_write_value(slice_reg(slice, 3), inject_word(48, 50, 1'b1, 1'b1));
+        fill_alone(line, UPD_FILL_S, k, 1'b1);
+        model.mark_bad(line);
+      end else begin
+        fill_alone(line, UPD_FILL_S, k);
+        set_lines.push_back(line);
+      end
+    end
+    for (int t = 0; t < 16; t++) begin
+      if ($urandom_range(99) < 35) begin
+        line = way_get(make_line(3'(slice), spread_set, 29'h0), (pointer + 6 + $urandom_range(1)) % 8).line;
+        core = $urandom_range(15);
+        if (core_state(line, core) == ST_I && way_of(line) >= 0) begin
+          fill_alone(line, UPD_FILL_S, core);
+          continue;
+        end
+      end
+      set_lines.push_back(make_line(3'(slice), spread_set, 29'h610 + 29'(t)));
+      fill_alone(set_lines[$], UPD_FILL_S, t % 16);
+    end
+    sweep(set_lines);
+  endtask
+
+  // Victims are predicted exactly from here on, so every fill is issued alone
+  task automatic test_ecc();
+    power_on();
+    model.victim_strict = 1'b1;
+    victim_steps();
+    for (int s = 0; s < 8; s++) ecc_slice(s);
     finish_run();
+  endtask
+
+  // One step of a slice's own set: a new line, a fill hit by another core,
+  // or an owner's eviction, each applied to the way model first
+  task automatic victim_step(int slice, int step, ref bit [39:0] used[$]);
+    bit [39:0] set_line = make_line(3'(slice), 8'h21 + 8'(slice * 8'h35), 29'h0);
+    bit [39:0] line;
+    way_entry_t entry;
+    int choice = step < 8 ? 0 : $urandom_range(99);
+    int core = $urandom_range(15);
+    int way = $urandom_range(7);
+    entry = way_get(set_line, way);
+    if (choice >= 55 && entry.valid) begin
+      line = entry.line;
+      if (choice < 85 && writer_of(line) < 0 && core_state(line, core) == ST_I) begin
+        void'(way_update(line, UPD_FILL_S, core));
+        send_update(line, UPD_FILL_S, core, 1'b0);
+        return;
+      end
+      if (choice >= 85 && writer_of(line) >= 0) begin
+        core = writer_of(line);
+        if (core_state(line, core) == ST_E) set_core_state(line, core, ST_M);
+        void'(way_update(line, UPD_EVICT, core));
+        send_update(line, UPD_EVICT, core, 1'b1);
+        return;
+      end
+    end
+    line = make_line(3'(slice), set_of(set_line), 29'h800 + 29'(step));
+    used.push_back(line);
+    if ($urandom_range(9) < 3) begin
+      void'(way_update(line, UPD_FILL_E, core));
+      send_update(line, UPD_FILL_E, core, 1'b1);
+    end else begin
+      void'(way_update(line, UPD_FILL_S, core));
+      send_update(line, UPD_FILL_S, core, 1'b0);
+    end
+  endtask
+
+  // For each set-index bit, two sets that differ only in that bit take the
+  // same tag back to back: two fills from one port, then a fill of one and
+  // a probe of the other, at gaps of 0 to 3 cycles
+  task automatic set_bit_pairs(ref bit [39:0] used[$]);
+    bit [7:0] first_set;
+    bit [7:0] second_set;
+    bit [28:0] tag;
+    bit taken [int];
+    int id;
+    for (int s = 0; s < 8; s++) begin
+      taken[8'h21 + 8'(s * 8'h35)] = 1'b1;
+      taken[8'h5A + 8'(s * 8'h2F)] = 1'b1;
+      taken[(8'h5A + 8'(s * 8'h2F)) ^ 8'h40] = 1'b1;
+    end
+    taken[40] = 1'b1;
+    taken[41] = 1'b1;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      for (int direction = 0; direction < 2; direction++) begin
+        bit [7:0] low = 8'(bit_index * 29 + direction * 101 + 7);
+        low[bit_index] = 1'b0;
+        while (taken.exists(low) || taken.exists(low | 8'(1 << bit_index))) begin
+          low = low + 8'd1;
+          low[bit_index] = 1'b0;
+        end
+        taken[low] = 1'b1;
+        taken[low | 8'(1 << bit_index)] = 1'b1;
+        first_set = direction == 0 ? low : low | 8'(1 << bit_index);
+        second_set = first_set ^ 8'(1 << bit_index);
+        for (int k = 0; k < 4; k++) begin
+          tag = 29'hA00 + 29'((bit_index * 2 + direction) * 8 + k);
+          for (int s = 0; s < 8; s++) begin
+            send_update(make_line(3'(s), first_set, tag), UPD_FILL_E, 1 + k, 1'b1);
+            send_update(make_line(3'(s), second_set, tag), UPD_FILL_E, 5 + k, 1'b1);
+            used.push_back(make_line(3'(s), first_set, tag));
+            used.push_back(make_line(3'(s), second_set, tag));
+          end
+          wait_quiet(20000, 8);
+
+          // The probe must miss: its line is filled only afterwards
+          tag = tag + 29'h100;
+          for (int t = 0; t < 8 + k; t++) begin
+            for (int s = 0; s < 8; s++) begin
+              if (t == s) send_probe(make_line(3'(s), second_set, tag), 1'b0, id);
+              if (t == s + k) send_update(make_line(3'(s), first_set, tag), UPD_FILL_S, 9 + k, 1'b0);
+            end
+            wait_cycles(1);
+          end
+          wait_quiet(20000, 8);
+          for (int s = 0; s < 8; s++) begin
+            send_update(make_line(3'(s), second_set, tag), UPD_FILL_S, 13, 1'b0);
+            used.push_back(make_line(3'(s), first_set, tag));
+            used.push_back(make_line(3'(s), second_set, tag));
+          end
+          wait_quiet(20000, 8);
+        end
+      end
+  endtask
+
+  task automatic victim_steps();
+    bit [39:0] used[$];
+    for (int step = 0; step < 64; step++) begin
+      for (int s = 0; s < 8; s++) victim_step(s, step, used);
+      wait_quiet(20000, 8);
+      for (int s = 0; s < 8; s++)
+        if (model.victim_pending(s)) bench_error($sformatf("slice %0d did not take the predicted victim at step %0d", s, step));
+    end
+    set_bit_pairs(used);
+    sweep(used);
   endtask
 
   task automatic test_reset_core();
@@ -1277,10 +1726,24 @@ module lamar_sf_tb;
     stop_traffic();
     wait_quiet();
     sweep_pool();
+
+    // Test mode bypasses the reset synchronisers and must change nothing else
+    @(negedge clk);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    wait_ready();
+    start_mixed_traffic(40, 50);
+    wait_cycles(500);
+    stop_traffic();
+    wait_quiet();
+    sweep_pool();
     finish_run();
   endtask
 
   task automatic test_reset_reg();
+    bit [31:0] held_patterns[3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5};
     bit [31:0] value;
     realtime released;
     int waited;
@@ -1347,6 +1810,21 @@ module lamar_sf_tb;
       bench_error($sformatf("a register access was acknowledged at %0.1f ns while rst_n was asserted until %0.1f ns", reg_ack_time, released));
     wait_ready();
     reg_expect(8'h00, ID_VALUE, "ID after the core resets");
+
+    // A SCRATCH write requested during a long core reset is carried out
+    // after it, from the data held since the request
+    foreach (held_patterns[i]) begin
+      fork
+        reg_write_value(8'h02, held_patterns[i]);
+        begin
+          rst_n = 1'b0;
+          wait_cycles(300);
+          rst_n = 1'b1;
+        end
+      join
+      wait_ready();
+      reg_expect(8'h02, held_patterns[i], "SCRATCH written during rst_n");
+    end
     wait_cycles(300);
     finish_run();
   endtask
@@ -1371,6 +1849,12 @@ module lamar_sf_tb;
       reg_write_value(8'h02, patterns[i]);
       reg_expect(8'h02, patterns[i], "SCRATCH");
     end
+    for (int b = 0; b < 32; b++) begin
+      reg_write_value(8'h02, 32'(1) << b);
+      reg_expect(8'h02, 32'(1) << b, $sformatf("SCRATCH with only bit %0d set", b));
+      reg_write_value(8'h02, ~(32'(1) << b));
+      reg_expect(8'h02, ~(32'(1) << b), $sformatf("SCRATCH with only bit %0d clear", b));
+    end
     reg_write_value(8'h00, 32'h0);
     reg_expect(8'h00, ID_VALUE, "ID after a write");
     reg_write_value(8'h03, 32'h55);
@@ -1394,7 +1878,19 @@ module lamar_sf_tb;
       value = 32'h3000 | 32'((s + 10) << 6) | 32'(s + 20);
       reg_write_value(slice_reg(s, 3), value);
       reg_expect(slice_reg(s, 3), value, "ECC_INJECT unarmed");
+
+      // No update runs now, so arming bit 14 injects nothing
+      reg_write_value(slice_reg(s, 3), 32'hFFFF_FFFF);
+      reg_expect(slice_reg(s, 3), 32'h0000_7FFF, $sformatf("ECC_INJECT of slice %0d after all ones", s));
       reg_write_value(slice_reg(s, 3), 32'h0);
+      reg_expect(slice_reg(s, 3), 32'h0, $sformatf("ECC_INJECT of slice %0d after all zeros", s));
+      for (int b = 0; b < 15; b++) begin
+        reg_write_value(slice_reg(s, 3), 32'(1) << b);
+        reg_expect(slice_reg(s, 3), 32'(1) << b, $sformatf("ECC_INJECT of slice %0d with only bit %0d set", s, b));
+      end
+      reg_write_value(slice_reg(s, 3), 32'h0000_3FFF);
+      reg_write_value(slice_reg(s, 3), 32'hFFFF_8000);
+      reg_expect(slice_reg(s, 3), 32'h0, $sformatf("ECC_INJECT of slice %0d after a write of unnamed bits", s));
       reg_write_value(slice_reg(s, 0), 32'hFFFF_FFFF);
       reg_expect(slice_reg(s, 0), 32'(ptt << 16) | 32'h8 | 32'(s), "SLICE_STATUS after a write");
     end
@@ -1421,32 +1917,36 @@ module lamar_sf_tb;
     // Assumption: 64 cycles stands for the bounded wait; the stream runs 600
     int bound = 64;
     power_on();
-    owned = make_line(3'd4, 8'd9, 29'h77);
-    send_update(owned, UPD_FILL_E, 3, 1'b1);
-    wait_quiet();
+    for (int s = 0; s < 8; s++) begin
+      owned = make_line(3'(s), 8'd9, 29'h77);
+      send_update(owned, UPD_FILL_E, 3, 1'b1);
+      wait_quiet();
 
-    hold_answers[4] = 1'b1;
-    send_probe(owned, 1'b0, id);
-    wait_cycles(40);
-    probe_stream = 1'b1;
-    stream_misses = 1'b1;
-    probe_stream_slice = 4;
-    wait_cycles(100);
+      hold_answers[s] = 1'b1;
+      send_probe(owned, 1'b0, id);
+      wait_cycles(40);
+      probe_stream = 1'b1;
+      stream_misses = 1'b1;
+      probe_stream_slice = s;
+      wait_cycles(100);
 
-    // Completion and updates must get through while the stream continues
-    hold_answers[4] = 1'b0;
-    released = cycle;
-    for (int k = 0; k < 8; k++) send_update(make_line(3'd4, 8'(100 + k), 29'h90), UPD_FILL_S, k, 1'b0);
-    while (id_busy.exists(id) && cycle < released + 600) wait_cycles(1);
-    answered = cycle;
-    $display("completion response %0d cycles after the answers were released, update wait at most %0d cycles",
-             answered - released, upd_wait_max[4]);
-    if (answered - released > bound)
-      bench_error($sformatf("completion held %0d cycles by a probe stream", answered - released));
-    wait_cycles(200);
-    if (upd_wait_max[4] > bound) bench_error($sformatf("an update waited %0d cycles behind a probe stream", upd_wait_max[4]));
-    probe_stream = 1'b0;
-    wait_quiet();
+      // Completion and updates must get through while the stream continues
+      hold_answers[s] = 1'b0;
+      released = cycle;
+      upd_wait_max[s] = 0;
+      for (int k = 0; k < 8; k++) send_update(make_line(3'(s), 8'(100 + k), 29'h90), UPD_FILL_S, k, 1'b0);
+      while (id_busy.exists(id) && cycle < released + 600) wait_cycles(1);
+      answered = cycle;
+      $display("slice %0d: completion response %0d cycles after the answers were released, update wait at most %0d cycles",
+               s, answered - released, upd_wait_max[s]);
+      if (answered - released > bound)
+        bench_error($sformatf("completion of slice %0d held %0d cycles by a probe stream", s, answered - released));
+      wait_cycles(100);
+      if (upd_wait_max[s] > bound)
+        bench_error($sformatf("an update of slice %0d waited %0d cycles behind a probe stream", s, upd_wait_max[s]));
+      probe_stream = 1'b0;
+      wait_quiet();
+    end
     finish_run();
   endtask
 
@@ -1484,7 +1984,7 @@ module lamar_sf_tb;
 
   // Watchdog
   initial begin
-    #70000;
+    #150000;
     if (!finished) begin
       bench_error("watchdog: run did not finish");
       end_run();
