@@ -37,6 +37,8 @@ flow_lane() {
         --early build/lamar_sf_slice/5_gpl.odb --out build/signoff/ci_slice_early
     run_step floorplan_check make slice-check-floorplan THREADS="$threads"
     run_step floorplan_check_rejects make slice-check-floorplan-rejects THREADS="$threads"
+    run_step scan_shift make scan-shift-slice SLICE_SCAN_DB=build/lamar_sf_slice/5_gpl.odb
+    run_step scan_shift_rejects make scan-shift-rejects SLICE_SCAN_DB=build/lamar_sf_slice/5_gpl.odb
     run_step top_early make top-early THREADS="$threads"
 }
 
@@ -47,7 +49,8 @@ wait
 passed=0
 failed=0
 for name in lock slice_function top_function four_state four_state_rejects \
-        slice_flow slice_early floorplan_check floorplan_check_rejects top_early; do
+        slice_flow slice_early floorplan_check floorplan_check_rejects scan_shift scan_shift_rejects \
+        top_early; do
     if [ ! -f "$log_dir/$name.result" ]; then
         echo "FAIL  $name (no result)"
         failed=$((failed + 1))

@@ -59,3 +59,23 @@ vt-share:
 vt-share-rejects:
 	! $(VT_DATABASES) SLVT_LIMIT_PCT=5 openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 	@echo "the SLVT check rejected a 5% limit"
+
+# Scan shift simulation through every chain, on the placed databases. CI
+# runs the slice's on its global placement. The rejects target breaks one
+# chain of the slice by exchanging two scan inputs, where it must fail.
+SLICE_SCAN_DB ?= build/lamar_sf_slice/6_dpl.odb
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-rejects
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
+	python3 scripts/scan_shift.py lamar_sf_slice $(SLICE_SCAN_DB) build/lamar_sf_slice/reports/scan_chains.txt
+
+scan-shift-top:
+	python3 scripts/scan_shift.py lamar_sf build/lamar_sf/6_place.odb build/lamar_sf/reports/5_gpl_scan_chains.txt
+
+scan-shift-rejects:
+	@status=0; python3 scripts/scan_shift.py lamar_sf_slice $(SLICE_SCAN_DB) \
+		build/lamar_sf_slice/reports/scan_chains.txt --break-chain 3 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the scan shift check rejected the broken chain"; \
+	else echo "the scan shift check returned $$status on a broken chain, expected 1"; exit 1; fi
