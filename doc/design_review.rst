@@ -6,7 +6,7 @@ statement of work and the plan, and who worked concrete cases through it. A
 second reading of the plan later added cases R1 to R6. Each row gives the
 failing case, its severity, the fix now in the specification (or the reason
 for none), and the test or run that shows it. A row whose test has not run yet
-says so.
+says so. The models are in ``model/`` and described in the model notes.
 
 First review
 ------------
@@ -27,7 +27,7 @@ First review
        The probe misses a line that a core holds.
      - serious
      - S2 also bypasses from the words drained in the last two cycles.
-     - pending
+     - Pipeline model, broken copy with ``FINDING_1`` (``make model-broken``) fails and the real model passes. Bench ``races`` scenario 6 on every slice and the mixed stream of ``streams`` ("MISS for probe ... hides cores").
    * - 2
      - The pending match sees only the table. A fill in S2 misses the entry
        that a probe of the same line allocates in S3 in that cycle, operations
@@ -37,14 +37,14 @@ First review
      - S2 matches the table's next state and the replay queue, one line's
        operations leave the queue in arrival order, readiness is a condition
        read every cycle, and a completion skips its own entry.
-     - pending
+     - Broken pipeline model with ``FINDING_2`` = 1, 2 and 3 fails. Bench ``races`` scenarios 4 and 8 and the replay rounds of ``full`` ("overtakes an older probe", "fits no legal order").
    * - 3
      - An evict waits in the replay queue behind a pending probe, a younger
        fill by the same core issues while the probe retires and sets the
        core's bit, and the older evict then clears it.
      - serious
      - The replay-queue match of finding 2 keeps one line's order.
-     - pending
+     - Broken pipeline model with ``FINDING_3`` fails. Bench ``races`` scenario 7 on every slice ("multicast ... omits cores").
    * - 4
      - Room in the replay queue and the write buffer is checked only at S0,
        but three operations between S0 and S3 cannot stop, and one operation
@@ -54,7 +54,7 @@ First review
      - New operations issue only while free replay slots outnumber new
        operations in flight. The write buffer is checked at the cycle of the
        post (R6), and a scrub is posted only into an empty buffer.
-     - pending
+     - Broken pipeline model with ``FINDING_4`` = 1, 2 and 3 fails. Bench ``full`` on every slice, with the per-ID watchdog.
    * - 5
      - Updates to one set at one per cycle fill a four-word buffer that
        drains only in idle cycles, so they settle at one per two cycles. For
@@ -65,14 +65,14 @@ First review
        and every SRAM drains in every cycle without a read. Different-set
        update streams settle near four in five, a limit of four single-port
        SRAMs that the specification states and the README lists as not met.
-     - pending
+     - Bench ``streams``: 100 updates per 100 cycles to one set and 80 to different sets on every slice (run ``b1``), checked as exactly 100 and at least 75.
    * - 6
      - With one ingress FIFO, a slice whose table and replay queue are full
        stops the probe at the head, and probes for the other seven slices
        wait behind it.
      - moderate
      - One queue for each slice behind the hash, each with its own credits.
-     - pending
+     - Not covered by the bench yet: no check measures the other slices' progress while one slice is held.
    * - 7
      - A double-bit error loses the entry's address. Probing all cores with
        the lookup's address and clearing the way drops a line that another
@@ -81,7 +81,7 @@ First review
      - The way is marked bad and kept, never chosen as a victim or
        re-encoded, its raw bits are copied on writes to its word mate, every
        probe of the set goes to all cores, and the set and way are logged.
-     - pending
+     - Bench ``ecc`` on every slice: DBE_LOG exact, broadcast probes, the bad way never a victim.
    * - 8
      - ``rst_n`` asserted with probes and credits outstanding: counters
        restart full and then receive old credits, a stale core answer lands in
@@ -92,7 +92,7 @@ First review
        receivers grant after reset and initialisation, every ready, valid and
        credit output is gated by the asynchronously asserted reset, and
        ``sock_prb_ready`` waits for every slice's credits.
-     - pending
+     - Bench ``reset_core``: outputs low during ``rst_n``, first probe after reset, at most four response credits.
    * - 9
      - ``rst_n`` arrives while the core side holds the acknowledge of a
        register read, and the read returns zero with no error.
@@ -100,13 +100,13 @@ First review
      - The core-side handshake flops are reset by ``rst_reg_n`` through a
        synchroniser, ``rst_n`` resets only the register engine, and an access
        still requested afterwards is carried out again.
-     - pending
+     - Bench ``reset_reg``: a read across ``rst_n`` returns the right value.
    * - 10
      - The platform's SRAM model ORs each write into the old word, so
        initialisation leaves unknown bits and no evict can clear a bit.
      - moderate
      - Our simulations use a plain-overwrite model with the same pins.
-     - pending
+     - Every bench run uses the plain-overwrite model (``tb/fakeram_256x128.v``), named as the SRAM's model in both sign-off configurations. The four-state check (``make four-state``) uses it too.
    * - 11
      - Joining the way select of the two channels needs about 600 wires
        across the 17 um strip above the SRAMs, with a long detour on the S2
@@ -114,7 +114,7 @@ First review
      - serious
      - Each channel holds a complete half datapath, and only summaries cross
        above SRAMs 1 and 2.
-     - pending
+     - Slice placement ``s2``: global routing with no overflow after the outer SRAMs moved flush with the core edges.
    * - 12
      - Socket port registers placed early against the rest of the top sit
        about 140 ps from the mean arrival, against the 55 ps that sign-off
@@ -122,20 +122,20 @@ First review
      - serious
      - The whole top is balanced to one target of about 300 ps at SS, and the
        slice's own tree gets at most 150 ps.
-     - pending
+     - Not run yet: the top's clock tree.
    * - 13
      - With 45% outside the slice for its ``clu_`` ports, the top keeps 56 ps
        for its port buffer, margin wire and clock offset.
      - moderate
      - 65% outside for the ``clu_`` ports, set again from flat timing.
-     - pending
+     - Not run yet: flat timing across both levels.
    * - 14
      - The IR split of 1% and 2% holds at the top only if the logic stays
        under about 100 mW, and the plan did not derive the die's power.
      - moderate
      - The specification derives the die's power from the first workload run,
        and the slice is fed at the top's via-stack sites.
-     - pending
+     - Vectorless estimate in the plan, section "Power" (run ``s2``). Sign-off's power and drop at both levels have not run.
 
 Second reading
 --------------
@@ -159,7 +159,7 @@ Second reading
      - The free-slot rule applies only to new probes and updates. A replay
        keeps its slot until it succeeds, and a completion never enters the
        queue and skips the queue match.
-     - pending
+     - Broken pipeline model with ``CASE_1`` deadlocks and the real model passes. Bench ``full`` with the table and the replay queue full on every slice.
    * - R2
      - A fill is accepted and handed to its core, but waits at S0 behind
        socket probes. A later socket probe of the same line issues first, finds
@@ -167,7 +167,7 @@ Second reading
      - serious
      - Acceptance of an update is the ordering point. A probe does not issue
        while an update of its line waits in the update queue.
-     - pending
+     - Broken pipeline and message models with ``CASE_2`` fail. Bench ``races`` scenario 5 ("MISS ... hides cores").
    * - R3
      - The bank leaves reset before the slice and grants its probe credits at
        once. The slice's counter, still held in reset, loses them, and the
@@ -176,7 +176,7 @@ Second reading
      - The bank grants its first probe credit only after it has seen
        ``clu_upd_ready`` high, which the slice raises only after
        initialisation.
-     - pending
+     - Bench ``reset_core``: the bench's bank grants its first credit as soon as it sees ``clu_upd_ready``, and no multicast goes without a credit.
    * - R4
      - With ``sock_rsp_ready`` held low, the spine's queue fills and the slice
        runs out of response credits, but S0 keeps issuing probes. Several
@@ -184,7 +184,7 @@ Second reading
      - serious
      - A response queue in the slice, with a slot reserved at S0 by every
        operation that may respond.
-     - pending
+     - Broken pipeline model with ``CASE_4`` loses a response. Bench ``full`` response rounds with ``sock_rsp_ready`` held low on every slice.
    * - R5
      - A stream of missing probes reads every cycle, so the write buffer never
        drains, and a waiting completion or update is held for as long as the
@@ -192,7 +192,7 @@ Second reading
      - serious
      - The buffer stall happens only at the cycle of the post and always gives
        a drain cycle. S0 alternates between updates and probes.
-     - pending
+     - Bench ``starve`` on every slice: a completion and the updates finish within the bound while missing probes stream in.
    * - R6
      - With room counted for every write in flight, two same-set updates fill
        both buffer slots and S0 stops, which gives at most two updates in four
@@ -200,4 +200,4 @@ Second reading
      - serious
      - No count of writes in flight. S0 stops a read only in the cycle in
        which S3 posts into a full buffer.
-     - pending
+     - Bench ``streams``: exactly 100 same-set updates per 100 cycles on every slice.
