@@ -8,11 +8,13 @@ only to the cores that may hold the line. The design is a top level,
 `lamar_sf_slice`, with four SRAMs, hardened once and placed eight times. It is
 built in ASAP7 for 900 MHz.
 
-<img src="doc/images/lamar_sf_slice_placed.png" width="420" alt="Placed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
+<img src="doc/images/lamar_sf_placed.png" width="300" alt="Placed top: eight slices in two columns with the spine between them"> <img src="doc/images/lamar_sf_slice_placed.png" width="420" alt="Placed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
 
-The placed slice (run `s2`): SRAMs on the south edge, each half of the
-datapath in the channel of its SRAM pair, and the strip above them holding
-the join of the halves, the queues and the pending-transaction table.
+The placed top (run `t2`, 407 x 477 um) with the eight slices beside the
+spine, and the placed slice (run `s2`, 174 x 112 um): SRAMs on the south
+edge, each half of the datapath in the channel of its SRAM pair, and the
+strip above them holding the join of the halves, the queues and the
+pending-transaction table. The pictures are made by `make pictures`.
 
 ## Targets
 
@@ -23,14 +25,14 @@ been routed, so no sign-off run exists.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 1111 ps at SS, 5% OCV | WNS +21.6 ps at placement, ideal clock | `s2` |
-| Core clock, top | 1111 ps at SS, 5% OCV | see the top's run below | `t2` |
+| Core clock, top | 1111 ps at SS, 5% OCV | WNS +14.2 ps at placement, ideal clock, slice abstract | `t2` |
 | Miss latency | at most 14 cycles | 11 cycles | `b1` |
 | Socket probes | one per cycle | 100 per 100 cycles | `b1` |
 | Updates to one set | one per cycle | 100 per 100 cycles | `b1` |
 | Updates to different sets | one per cycle | 80 per 100 cycles, **not met** | `b1` |
 | Starting utilization, slice | 54% | 54.9% | `s2` |
-| Channels between partitions | at most 10 um | 6.75 um | `t2` |
-| SLVT share | at most 35% of cells | slice 9.4% | `s2` |
+| Channels between partitions | at most 10 um | 7.02 um | `t2` |
+| SLVT share | at most 35% of cells | slice 9.4%, top 10.8%, die 9.5% | `s2`, `t2` |
 | Static IR drop | at most 3% per rail | not run | |
 | Clock insertion at the socket port registers | at most 350 ps | not run, no clock tree yet | |
 | Hold at SS and FF | no violation | not run, no clock tree yet | |
