@@ -1,6 +1,6 @@
 # Landing checks, run by CI from a clean checkout
 
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 export SIGNOFF_FUNCTION
 
 .PHONY: ci
