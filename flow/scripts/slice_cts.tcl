@@ -146,11 +146,28 @@ foreach iterm $srams {
 set mids [buffer_groups [concat $gate_clocks $leaves] 12 BUFx16f_ASAP7_75t_L clk_mid]
 set branches [buffer_groups $mids 8 BUFx24_ASAP7_75t_L clk_branch]
 
-# Root at the centre of the branches
-# Beside the clock pin, the root's wire to the far branches gave them 58 ps
-# more delay than the near ones. The port's own wire to the centre costs
-# less than that.
-set root [lindex [buffer_groups $branches [llength $branches] BUFx24_ASAP7_75t_L clk_root] 0]
+# Root and port buffer in the strip above the SRAMs
+# The SRAMs block M1 to M4 and M5 runs north to south, so every east-west
+# clock wire crosses in the strip. With the root at the centre of the
+# branches, global routing took the root net around the SRAMs, and the far
+# branches came 125 ps after the near ones. The clock pin's wire climbs over
+# SRAM 3 on M5 to a buffer at the strip's east end, which drives the root.
+set sram_top 0
+foreach inst [macros] {
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+}
+set strip_y [ord::dbu_to_microns [expr {($sram_top + [[$block getCoreArea] yMax]) / 2}]]
+set items [lmap iterm $branches {concat [iterm_xy $iterm] [list $iterm]}]
+lassign [centroid $items] root_x
+set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L \
+    -load_pins [lmap iterm $branches {sta::find_pin [$iterm getName]}] \
+    -location [list [ord::dbu_to_microns $root_x] $strip_y] -buffer_name clk_root -net_name clk_root_net]
+[[[sta::sta_to_db_inst $root] findITerm Y] getNet] setSigType CLOCK
+set port_x [ord::dbu_to_microns [expr {[[$block getCoreArea] xMax] - 4000}]]
+set port [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+    -load_pins [list [sta::find_pin "[get_full_name $root]/A"]] \
+    -location [list $port_x $strip_y] -buffer_name clk_port -net_name clk_port_net]
+[[[sta::sta_to_db_inst $port] findITerm Y] getNet] setSigType CLOCK
 puts "clock tree: [llength $leaves] leaves, [llength $mids] mids, [llength $branches] branches"
 
 detailed_placement

@@ -9,18 +9,30 @@ import klayout.db as db
 CUT_LAYERS = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0)}
 
 
-def def_counts(path):
+def read_def(path):
+    """Component and net counts, and the vias that the wiring names"""
     components = 0
     nets = 0
+    vias = set()
+    section = None
     with open(path) as handle:
         for line in handle:
-            found = re.match(r"^COMPONENTS (\d+)", line)
+            found = re.match(r"^(COMPONENTS|NETS|SPECIALNETS) (\d+)", line)
             if found:
-                components = int(found.group(1))
-            found = re.match(r"^NETS (\d+)", line)
-            if found:
-                nets = int(found.group(1))
-    return components, nets
+                section = found.group(1)
+                if section == "COMPONENTS":
+                    components = int(found.group(2))
+                elif section == "NETS":
+                    nets = int(found.group(2))
+                continue
+            if line.startswith("END "):
+                section = None
+            elif section in ("NETS", "SPECIALNETS"):
+                # A via follows a point: ( x y ) NAME
+                for name in re.findall(r"\)\s+([A-Za-z_][\w.\[\]]*)", line):
+                    if name not in ("NEW", "RECT", "MASK", "VIRTUAL"):
+                        vias.add(name)
+    return components, nets, vias
 
 
 def main():
@@ -38,7 +50,7 @@ def main():
         return 1
 
     # Components are instances of their library cells, not flattened shapes
-    components, nets = def_counts(def_file)
+    components, nets, vias = read_def(def_file)
     placed = 0
     for instance in top.each_inst():
         if not layout.cell(instance.cell_index).name.startswith("VIA"):
@@ -52,8 +64,14 @@ def main():
         if cell.is_empty():
             errors.append(f"cell {cell.name} has no layout")
 
-    # A .lyt whose LEF paths miss from the DEF's folder drops the vias
-    # with a warning only.
+    # A .lyt whose LEF paths miss from the DEF's folder drops the LEF's vias
+    # with a warning only. KLayout names a via's cell after it, with or
+    # without a VIA_ prefix.
+    names = {cell.name for cell in layout.each_cell() if not cell.is_empty()}
+    for via in sorted(vias):
+        if via not in names and f"VIA_{via}" not in names:
+            errors.append(f"via {via} of the DEF has no layout")
+    print(f"gds: {len(vias)} via kinds in the DEF")
     total = 0
     for name, (layer, datatype) in CUT_LAYERS.items():
         index = layout.find_layer(layer, datatype)

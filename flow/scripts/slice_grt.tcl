@@ -9,16 +9,19 @@ read_built_constraints
 
 # Layer adjustments
 # At placement M2 and M3 carried 35% and 32% of their tracks and M4 and M5
-# under 18%. M2 also gives the router its pin access to the M1 cell pins,
-# so it keeps the most in reserve. With 0.45 on M2 and 0.3 on M3 the
-# router was still removing overflow after 18 extra iterations.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.15
+# under 18%, with no adjustment and no overflow. With 0.3, 0.25, 0.15 and
+# 0.15 the router left 804 overflows, 743 of them on the horizontal layers
+# M2 and M4 in the strip above SRAM 2 (x 90 to 110 um, y 80 to 110 um),
+# where every east-west wire of the slice passes. The horizontal layers
+# therefore keep only a small reserve.
+set_global_routing_layer_adjustment M2 0.1
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.1
 
-# Without -allow_congestion the router stops on any overflow. It writes
-# its report only when it finds some.
+# The router writes its report only when overflow is left. It is allowed
+# to finish with some, so that the report shows where, and the stage then
+# stops.
 proc check_overflow {file} {
     if {[file exists $file] && [file size $file] > 0} {
         error "global route overflows, see $file"
@@ -27,8 +30,12 @@ proc check_overflow {file} {
 foreach step {{} _repair_design _repair_timing} {
     file delete $report_dir/grt_congestion$step.rpt
 }
+# The worst paths after the first route lost their time in the wires of
+# long nets (35 to 48 fF) on M2 and M3, which have twice the resistance of
+# M4 and M5, so the routes are made resistance aware.
 pin_access
-global_route -verbose -congestion_report_file $report_dir/grt_congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 20 -resistance_aware \
+    -congestion_report_file $report_dir/grt_congestion.rpt
 check_overflow $report_dir/grt_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -38,7 +45,7 @@ report_corners grt_routed
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_design.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/grt_congestion_repair_design.rpt
 check_overflow $report_dir/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -46,7 +53,7 @@ repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_timing.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/grt_congestion_repair_timing.rpt
 check_overflow $report_dir/grt_congestion_repair_timing.rpt
 
 check_placement -verbose
