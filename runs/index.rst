@@ -38,6 +38,15 @@ there is no DRC count.
      - 0
      - 28,897, 4,523
      - `s1-s2 <s1-s2.rst>`_
+   * - ``s3``
+     - slice, 519c02b
+     - clock tree; global route stopped
+     - -296.1 (route)
+     - -19,297 (route)
+     - +20.2 (route)
+     - 0
+     - 31,270
+     - `s3 <s3.rst>`_
    * - ``t1``
      - top, e2ae0e3 with a stand-in slice
      - detailed placement
