@@ -8,13 +8,10 @@ only to the cores that may hold the line. The design is a top level,
 `lamar_sf_slice`, with four SRAMs, hardened once and placed eight times. It is
 built in ASAP7 for 900 MHz.
 
-<img src="doc/images/lamar_sf_placed.png" width="300" alt="Placed top: eight slices in two columns with the spine between them"> <img src="doc/images/lamar_sf_slice_placed.png" width="420" alt="Placed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
+<img src="doc/images/lamar_sf_placed.png" width="300" alt="Placed top: eight slices in two columns with the spine between them">
 
-The placed top (run `t2`, 407 x 477 um) with the eight slices beside the
-spine, and the placed slice (run `s2`, 174 x 112 um): SRAMs on the south
-edge, each half of the datapath in the channel of its SRAM pair, and the
-strip above them holding the join of the halves, the queues and the
-pending-transaction table. The pictures are made by `make pictures`.
+The placed top (run `t2`, 407 x 477 um): eight slices beside the spine, the
+west column as drawn and the east column mirrored.
 
 ## Targets
 
@@ -52,6 +49,15 @@ Open: the clock trees, routing and GDS of both levels, the sign-off runs,
 flat timing, and the items in [signoff/pending](signoff/pending). The bench
 reaches the coverage bars (lines 100%, branches 99.5% at the top) and
 catches 30 of 30 and 20 of 20 of the sign-off's mutants at the top.
+
+## The slice
+
+<img src="doc/images/lamar_sf_slice_placed.png" width="420" alt="Placed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
+
+The placed slice (run `s2`, 174 x 112 um): SRAMs on the south edge, each
+half of the datapath in the channel of its SRAM pair, and the strip above
+them holding the join of the halves, the queues and the pending-transaction
+table. Both pictures are made by `make pictures`.
 
 ## Layout of the repository
 
