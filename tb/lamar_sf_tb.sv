@@ -258,6 +258,7 @@ module lamar_sf_tb;
   int  probe_stream_slice = -1;
   bit  stream_misses = 1'b1;
   int  round_robin = 0;
+  int  walk_set = -1;
 
   // Socket link
   probe_item_t sock_queue [$];
@@ -480,7 +481,12 @@ module lamar_sf_tb;
       slice = round_robin;
       round_robin = (round_robin + 1) % 8;
     end else slice = $urandom_range(7);
-    if ((probe_stream && stream_misses) || pool[slice].size() == 0 || $urandom_range(99) < miss_pct)
+    // A walk over sets 0 to 127 never repeats the set of the probe ahead,
+    // so every probe of the stream reads the SRAMs
+    if (probe_stream && walk_set >= 0) begin
+      line = make_line(3'(slice), 8'(walk_set), 29'h100_0000 + 29'($urandom_range(32'hFFFF)));
+      walk_set = (walk_set + 1) % 128;
+    end else if ((probe_stream && stream_misses) || pool[slice].size() == 0 || $urandom_range(99) < miss_pct)
       line = miss_line(slice);
     else
       line = pool[slice][$urandom_range(pool[slice].size() - 1)];
@@ -975,9 +981,17 @@ module lamar_sf_tb;
     end
     probe_pct = 0;
     probe_stream = 1'b0;
+    walk_set = -1;
     drop_permille = 0;
     stall_pct = 0;
     hold_rsp_ready = 1'b0;
+  endtask
+
+  task automatic walk_stream(int slice);
+    walk_set = 0;
+    stream_misses = 1'b1;
+    probe_stream_slice = slice;
+    probe_stream = 1'b1;
   endtask
 
   task automatic send_probe(bit [39:0] line, bit inv, output int id);
@@ -1462,6 +1476,72 @@ module lamar_sf_tb;
     end
   endtask
 
+  // Replay slots 0 to 5 fill in order: two probes that wait for an entry,
+  // two that wait for table lines, and two probes of one more line, the
+  // younger waiting only for the older. Freeing the two table lines lets the
+  // first four leave with the table still full. The younger probe of the
+  // last line is not ready, so a stream of misses must still issue one a cycle.
+  task automatic replay_dependency(int slice, int ptt, bit reset_after);
+    bit [39:0] owned[$];
+    bit [31:0] status;
+    int first[$];
+    int id;
+    longint start;
+    for (int i = 0; i < ptt + 3; i++) begin
+      owned.push_back(make_line(3'(slice), 8'(60 + i), 29'h780 + 29'(i)));
+      send_update(owned[i], UPD_FILL_E, i % 16, 1'b1);
+    end
+    wait_quiet();
+
+    hold_answers[slice] = 1'b1;
+    freed_lines[slice].delete();
+    for (int i = 0; i < ptt; i++) begin
+      send_probe(owned[i], 1'b1, id);
+      first.push_back(id);
+    end
+    wait_cycles(40);
+    send_probe(owned[ptt], 1'b1, id);
+    send_probe(owned[1], 1'b0, id);
+    send_probe(owned[ptt + 1], 1'b1, id);
+    send_probe(owned[2], 1'b0, id);
+    send_probe(owned[ptt + 2], 1'b1, id);
+    send_probe(owned[ptt + 2], 1'b0, id);
+    wait_cycles(30);
+    reg_read(slice_reg(slice, 0), status);
+    if (status[8:4] != 5'(ptt) || status[12:9] != 4'd6)
+      bench_error($sformatf("slice %0d holds %0d table entries and %0d replay entries, expected %0d and 6",
+                            slice, status[8:4], status[12:9], ptt));
+    for (int k = 1; k <= 2; k++) begin
+      freed_lines[slice][owned[k]] = 1'b1;
+      wait_response(first[k], 400);
+      wait_cycles(30);
+    end
+    reg_read(slice_reg(slice, 0), status);
+    if (status[8:4] != 5'(ptt) || status[12:9] != 4'd2)
+      bench_error($sformatf("slice %0d holds %0d table entries and %0d replay entries after two lines were freed, expected %0d and 2",
+                            slice, status[8:4], status[12:9], ptt));
+
+    walk_stream(slice);
+    wait_cycles(50);
+    start = probes_in;
+    wait_cycles(200);
+    probe_stream = 1'b0;
+    walk_set = -1;
+    if (probes_in - start != 200)
+      bench_error($sformatf("slice %0d took %0d probes in 200 cycles with two replay entries waiting, expected one a cycle",
+                            slice, probes_in - start));
+    if (reset_after) begin
+      pulse_core_reset(20);
+      stop_traffic();
+      wait_ready();
+      return;
+    end
+    hold_answers[slice] = 1'b0;
+    freed_lines[slice].delete();
+    wait_quiet();
+    sweep(owned);
+  endtask
+
   task automatic test_full();
     bit [31:0] status;
     int ptt;
@@ -1471,6 +1551,10 @@ module lamar_sf_tb;
     ptt = int'(status[20:16]);
     for (int s = 0; s < 8; s++) full_table(s, ptt);
     for (int s = 0; s < 8; s++) replay_order(s, ptt);
+
+    // Slice 0 first takes a core reset with its replay queue occupied
+    replay_dependency(0, ptt, 1'b1);
+    for (int s = 0; s < 8; s++) replay_dependency(s, ptt, 1'b0);
     response_rounds(8);
     finish_run();
   endtask
@@ -1494,6 +1578,7 @@ module lamar_sf_tb;
     bit [31:0] word;
     bit [7:0]  dbe_set = 8'h5A + 8'(slice * 8'h2F);
     bit [7:0]  spread_set = dbe_set ^ 8'h40;
+    bit [7:0]  nru_set = dbe_set ^ 8'h80;
     int bad_way = (slice + 4) % 8;
     int pointer;
     int core;
@@ -1573,11 +1658,107 @@ module lamar_sf_tb;
       set_lines.push_back(make_line(3'(slice), spread_set, 29'h610 + 29'(t)));
       fill_alone(set_lines[$], UPD_FILL_S, t % 16);
     end
+
+    // Every word of set nru_set holds one bad way, so a second hit on each
+    // good way leaves every usable NRU bit set. The next fill then falls
+    // back to the way at the pointer, which has the good parity.
+    pointer = victim_pointer[slice];
+    for (int k = 0; k < 8; k++) begin
+      line = make_line(3'(slice), nru_set, 29'h680 + 29'(k));
+      if (k % 2 != pointer % 2) begin
+        reg_write_value(slice_reg(slice, 3), inject_word(48, 50, 1'b1, 1'b1));
+        fill_alone(line, UPD_FILL_S, k, 1'b1);
+        model.mark_bad(line);
+      end else begin
+        fill_alone(line, UPD_FILL_S, k);
+        set_lines.push_back(line);
+      end
+    end
+    for (int k = pointer % 2; k < 8; k += 2) fill_alone(make_line(3'(slice), nru_set, 29'h680 + 29'(k)), UPD_FILL_S, k + 8);
+    set_lines.push_back(make_line(3'(slice), nru_set, 29'h690));
+    fill_alone(set_lines[$], UPD_FILL_S, 1);
     sweep(set_lines);
   endtask
 
-  // Victims are predicted exactly from here on, so every fill is issued alone
+  // A probe stream reads every cycle, so nothing drains and the word of set
+  // E0 stays in the first slot of buffer 0 while ECC_INJECT is armed. The
+  // injected fill of set E1 then takes the second slot, even or odd way, and
+  // a second fill of the held line replaces the first slot's word before
+  // either drains.
+  task automatic buffered_injection(int slice, bit odd);
+    bit [39:0] held = make_line(3'(slice), 8'hE0, 29'h4A0);
+    bit [39:0] mate = make_line(3'(slice), 8'hE1, 29'h4A1);
+    bit [39:0] line = make_line(3'(slice), 8'hE1, 29'h4A2);
+    string side = "even";
+    int id;
+    if (odd) side = "odd";
+    if (odd) fill_alone(mate, UPD_FILL_S, 3);
+    walk_stream(slice);
+    wait_cycles(30);
+    send_update(held, UPD_FILL_S, 4, 1'b0);
+    wait_cycles(20);
+    reg_write_value(slice_reg(slice, 3), inject_word(48, 50, 1'b1, 1'b1));
+    send_update(line, UPD_FILL_S, 5, 1'b0);
+    wait_cycles(12);
+    send_update(held, UPD_FILL_S, 6, 1'b0);
+    wait_cycles(12);
+    probe_stream = 1'b0;
+    walk_set = -1;
+    wait_quiet();
+
+    model.mark_bad(line);
+    send_probe(line, 1'b0, id);
+    wait_quiet();
+    expected_dbe[slice] = 32'h8000_0000 | 32'(odd) << 16 | 32'hE1;
+    reg_expect(slice_reg(slice, 2), expected_dbe[slice],
+               $sformatf("DBE_LOG of slice %0d after an injection into the %s way of a second buffered word", slice, side));
+    reg_expect(slice_reg(slice, 1), 32'd0, "SBE_COUNT after a double-bit injection");
+  endtask
+
+  // Ways 0 to 5 of set D0 are valid, and a fill into way 6 carries a
+  // single-bit error. Hits on ways 0 to 5 follow it back to back, so they
+  // skip their reads while the word drains. None of them found the error,
+  // so none may scrub it, and the first lookup afterwards counts it.
+  task automatic skipped_read_chain();
+    bit [39:0] lines[8][$];
+    int id;
+    for (int w = 0; w < 7; w++) begin
+      for (int s = 0; s < 8; s++) begin
+        lines[s].push_back(make_line(3'(s), 8'hD0, 29'h4C0 + 29'(w)));
+        if (w == 6) reg_write_value(slice_reg(s, 3), inject_word(5 + s, 0, 1'b1, 1'b0));
+      end
+      for (int s = 0; s < 8; s++) begin
+        void'(way_update(lines[s][w], UPD_FILL_S, 0));
+        send_update(lines[s][w], UPD_FILL_S, 0, 1'b0);
+        if (w == 6)
+          for (int k = 0; k < 12; k++) begin
+            void'(way_update(lines[s][k % 6], UPD_FILL_S, 1 + k));
+            send_update(lines[s][k % 6], UPD_FILL_S, 1 + k, 1'b0);
+          end
+      end
+      wait_quiet(20000, 8);
+    end
+    for (int s = 0; s < 8; s++) reg_expect(slice_reg(s, 1), 32'd0, $sformatf("SBE_COUNT of slice %0d before set D0 is read", s));
+    for (int s = 0; s < 8; s++) send_probe(lines[s][6], 1'b0, id);
+    wait_quiet();
+    for (int s = 0; s < 8; s++) send_probe(lines[s][6], 1'b0, id);
+    wait_quiet();
+    for (int s = 0; s < 8; s++) begin
+      expected_sbe[s] = 32'd1;
+      reg_expect(slice_reg(s, 1), 32'd1, $sformatf("SBE_COUNT of slice %0d after a chain of skipped reads", s));
+    end
+  endtask
+
   task automatic test_ecc();
+    power_on();
+    for (int s = 0; s < 8; s++) buffered_injection(s, 1'b0);
+
+    // DBE_LOG keeps the first entry found until a reset
+    power_on();
+    for (int s = 0; s < 8; s++) buffered_injection(s, 1'b1);
+    skipped_read_chain();
+
+    // Victims are predicted exactly from here on, so every fill is issued alone
     power_on();
     model.victim_strict = 1'b1;
     victim_steps();
@@ -1634,6 +1815,7 @@ module lamar_sf_tb;
       taken[8'h21 + 8'(s * 8'h35)] = 1'b1;
       taken[8'h5A + 8'(s * 8'h2F)] = 1'b1;
       taken[(8'h5A + 8'(s * 8'h2F)) ^ 8'h40] = 1'b1;
+      taken[(8'h5A + 8'(s * 8'h2F)) ^ 8'h80] = 1'b1;
     end
     taken[40] = 1'b1;
     taken[41] = 1'b1;
@@ -1691,6 +1873,25 @@ module lamar_sf_tb;
     sweep(used);
   endtask
 
+  // A probe stream to one slice takes every other issue slot, so its update
+  // queue is full when rst_n asserts. Nothing it held may reach the directory.
+  task automatic reset_with_updates_queued(int slice);
+    bit [39:0] lines[$];
+    int id;
+    walk_stream(slice);
+    wait_cycles(20);
+    for (int k = 0; k < 16; k++) begin
+      lines.push_back(make_line(3'(slice), 8'hC0 + 8'(k), 29'h5B0 + 29'(k)));
+      send_update(lines[k], k % 2 == 0 ? UPD_FILL_S : UPD_FILL_E, k, 1'(k % 4 == 1));
+    end
+    wait_cycles(12);
+    pulse_core_reset(20);
+    stop_traffic();
+    wait_ready();
+    foreach (lines[k]) send_probe(lines[k], 1'(k % 4 == 3), id);
+    wait_quiet();
+  endtask
+
   task automatic test_reset_core();
     bit [39:0] owned;
     int open_at_reset;
@@ -1726,6 +1927,7 @@ module lamar_sf_tb;
     stop_traffic();
     wait_quiet();
     sweep_pool();
+    for (int s = 0; s < 8; s++) reset_with_updates_queued(s);
 
     // Test mode bypasses the reset synchronisers and must change nothing else
     @(negedge clk);
