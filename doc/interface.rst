@@ -503,7 +503,10 @@ Slice registers (``reg_addr[3:0]``):
        the named bits inverted, and bit 14 then clears. The bits are inverted
        as the word leaves the write buffer for the SRAM, so a second write of
        the same word before that cancels the injection. Only bit 14 clears on
-       use. The entry is the one that the operation changes, not its word
+       use, when the injected entry enters the write buffer. An injection
+       armed again while an injected word is still in the buffer waits for
+       that word to reach the SRAM, and applies to the next entry written
+       after it. The entry is the one that the operation changes, not its word
        mate.
    * - 0x4
      - PROBES_DONE
