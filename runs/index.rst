@@ -83,3 +83,12 @@ there is no DRC count.
      -
      -
      - `b1-m1 <b1-m1.rst>`_
+   * - ``m2``, ``c1``
+     - both, c51fe54
+     - mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - `b1-m1 <b1-m1.rst>`_
