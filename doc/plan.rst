@@ -662,6 +662,12 @@ slice's clock pin, at the middle of its spine edge, about 150 ps after the
 root, so that the slice's registers land on the same target. The register
 clock reaches only the register-port logic.
 
+The first tree of the slice (run ``s3``) gave 254 ps of mean insertion at
+SS, about 230 ps of it from the pin: four to five buffer stages, with every
+east-west clock wire crossing in the strip above the SRAMs. The 150 ps
+budget is therefore not met yet, and the top's target will have to follow
+the slice's real latency.
+
 Budgets
 -------
 
