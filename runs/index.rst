@@ -47,6 +47,15 @@ there is no DRC count.
      - 0
      - 31,270
      - `s3 <s3.rst>`_
+   * - ``s4``
+     - slice, copy of the flow
+     - detailed placement, three tries
+     - +18.0 (try 2)
+     - 0
+     - +18.2
+     - 103 to 49,011
+     - 
+     - `s4 <s4.rst>`_
    * - ``t1``
      - top, e2ae0e3 with a stand-in slice
      - detailed placement
