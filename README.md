@@ -17,11 +17,11 @@ west column as drawn and the east column mirrored.
 
 Figures name the run that made them; the runs are recorded in
 [runs/index.rst](runs/index.rst). Nothing is signed off yet: no level has
-been routed, so no sign-off run exists.
+been routed in detail, so no sign-off run exists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 1111 ps at SS, 5% OCV | WNS +21.6 ps at placement, ideal clock | `s2` |
+| Core clock, slice | 1111 ps at SS, 5% OCV | WNS +21.6 ps at placement, ideal clock; -296 ps at global route, **not met** | `s2`, `s3` |
 | Core clock, top | 1111 ps at SS, 5% OCV | WNS +14.2 ps at placement, ideal clock, slice abstract | `t2` |
 | Miss latency | at most 14 cycles | 11 cycles | `b1` |
 | Socket probes | one per cycle | 100 per 100 cycles | `b1` |
@@ -32,7 +32,7 @@ been routed, so no sign-off run exists.
 | SLVT share | at most 35% of cells | slice 9.4%, top 10.8%, die 9.5% | `s2`, `t2` |
 | Static IR drop | at most 3% per rail | not run | |
 | Clock insertion at the socket port registers | at most 350 ps | not run, no clock tree yet | |
-| Hold at SS and FF | no violation | not run, no clock tree yet | |
+| Hold at SS and FF | no violation | slice after its clock tree: +27.5 ps at SS, +9.0 ps at FF; top not run | `s3` |
 
 Updates to different sets settle at four in five cycles because each one
 needs five accesses of four single-port SRAMs. The plan (section
@@ -40,15 +40,21 @@ needs five accesses of four single-port SRAMs. The plan (section
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the RTL of both levels at full
-size, the testbench with its reference model, the constraints for both modes,
-the slice flow through detailed placement with scan and the placement-level
-abstract, and the top flow through placement.
+Closed: the specification and interface, the Murphi models, the RTL of
+both levels at full size, the testbench with its reference model, the
+constraints for both modes, the slice flow through detailed placement with
+scan and the placement-level abstract, the top flow through placement, and
+the project's own checks of scan, reset, floorplan and threshold-voltage
+share.
 
-Open: the clock trees, routing and GDS of both levels, the sign-off runs,
+Open: the slice's timing at global route (the join of its two halves is
+placed between the middle SRAMs, and its nets detour through the strip
+above them), its clock insertion (254 ps against the plan's 150 ps), the
+top's clock tree, routing and GDS of both levels, the whole sign-off runs,
 flat timing, and the items in [signoff/pending](signoff/pending). The bench
-reaches the coverage bars (lines 100%, branches 99.5% at the top) and
-catches 30 of 30 and 20 of 20 of the sign-off's mutants at the top.
+reaches the coverage bars (lines 100%, branches 99.8% at the top and 99.6%
+in the slice) and catches the sign-off's mutants (30 of 30 and 20 of 20 at
+the top, 29 of 30 and 20 of 20 in the slice).
 
 ## The slice
 
@@ -77,7 +83,8 @@ table. Both pictures are made by `make pictures`.
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts at `/opt/orfs/flow` with its ASAP7 platform, Yosys,
 OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `make model` also
-needs Rumur (Debian package `rumur`).
+needs Rumur, which it installs from Debian's package `rumur` when it is
+missing.
 
 ## Building and testing
 
@@ -91,8 +98,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on each level, the
 project's own checks (floorplan and scan targets, scan shift through every
 chain of the slice, the four-state reset simulation), and each of those own
-checks once on a bad input, where it must fail. It takes about 15 minutes on
-this machine.
+checks once on a bad input, where it must fail. It took 17 minutes on a
+clean clone of this machine.
 
 Other targets: `make slice-place`, `make slice-abstract`, `make top-place`,
 `make model`, `make pictures`. Set `THREADS` to pin the thread count (4 by
