@@ -8,19 +8,23 @@ cd "$(dirname "$0")/.."
 log_dir=build/signoff_steps
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
+git rev-parse HEAD >"$log_dir/commit" 2>/dev/null || echo "no git checkout" >"$log_dir/commit"
 # Each level's layout is built at a fixed thread count, since the router's
-# result depends on it: the slice at 8, the top at 4.
-threads=${THREADS:-4}
+# result depends on it: both levels at 8. Steps that do not depend on each
+# other run side by side: the slice's sign-off beside the top's layout, and
+# the top's sign-off beside the views and the project's checks.
+threads=${THREADS:-8}
 slice_threads=${SLICE_THREADS:-8}
+signoff_jobs=${SIGNOFF_JOBS:-6}
+check_threads=${CHECK_THREADS:-4}
 final_views=build/lamar_sf_slice/abstract_final
 names=()
 
-run_step() {
+step_body() {
     local name=$1
     shift
     local start=$SECONDS
-    names+=("$name")
-    echo "start $name"
+    echo "start $name $(date -u +%H:%M:%S)"
     if "$@" >"$log_dir/$name.log" 2>&1; then
         echo "PASS  $name ($((SECONDS - start)) s)" >"$log_dir/$name.result"
     else
@@ -29,22 +33,34 @@ run_step() {
     cat "$log_dir/$name.result"
 }
 
-# Layout
+# A step in the foreground
+run_step() {
+    names+=("$1")
+    step_body "$@"
+}
+
+# A step in the background, waited for before the next group
+run_background() {
+    names+=("$1")
+    step_body "$@" &
+}
+
+# Layout of the slice
 run_step slice_layout make slice-gds slice-abstract-final THREADS="$slice_threads"
-run_step top_layout make top-gds THREADS="$threads" SLICE_ABSTRACT="$final_views"
 
-# Hand-off views of both levels and their read-back checks. The slice's
-# stages count their thread count as an input, so views pass the slice's.
-run_step views make views THREADS="$slice_threads" SLICE_ABSTRACT="$final_views"
-
-# Sign-off, the slice first because the top's levels check reads its run
-run_step slice_signoff signoff run signoff/lamar_sf_slice.toml -j "$threads" \
+# The top on the routed slice's views, beside the slice's sign-off. The top's
+# levels check reads the slice's run, so the top's sign-off waits for it.
+run_background slice_signoff signoff run signoff/lamar_sf_slice.toml -j "$signoff_jobs" \
     --out build/signoff/lamar_sf_slice
-run_step top_signoff signoff run signoff/lamar_sf.toml -j "$threads" \
-    -D slice_views="$final_views" --out build/signoff/lamar_sf
+run_step top_layout make top-gds THREADS="$threads" SLICE_ABSTRACT="$final_views"
+wait
 
-# Project checks on the final databases
-run_step flat_timing make flat-timing THREADS="$threads"
+# The top's sign-off beside the views and the project's checks. The views
+# pass the layout's thread count, which its stages count as an input.
+run_background top_signoff signoff run signoff/lamar_sf.toml -j "$signoff_jobs" \
+    -D slice_views="$final_views" --out build/signoff/lamar_sf
+run_step views make views THREADS="$threads" SLICE_ABSTRACT="$final_views"
+run_step flat_timing make flat-timing THREADS="$check_threads"
 run_step scan_shift make scan-shift SLICE_SCAN_DB=build/lamar_sf_slice/final.odb \
     TOP_SCAN_DB=build/lamar_sf/final.odb
 run_step four_state make four-state
@@ -54,6 +70,7 @@ run_step slice_floorplan python3 scripts/check_floorplan.py build/lamar_sf_slice
 run_step top_floorplan python3 scripts/check_floorplan.py --level top build/lamar_sf/6_place.odb
 run_step socket_insertion make socket-insertion SLICE_ABSTRACT="$final_views"
 run_step bench_netlist make bench-netlist THREADS="$threads"
+wait
 
 passed=0
 failed=0

@@ -114,9 +114,9 @@ chain of the slice, the four-state reset simulation), and each of those own
 checks once on a bad input, where it must fail. It took 17 minutes on a
 clean clone of this machine.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the
-slice at 8 threads, the top at 4), builds the hand-off views (`make
-views`), runs `signoff run` on the slice and then on the top, and then the
+`make signoff` rebuilds both levels from a clean checkout to GDS (both
+at 8 threads), builds the hand-off views (`make views`), runs `signoff
+run` on the slice beside the top's layout and then on the top, and the
 project's own checks on the final databases: flat timing across both
 levels at SS and FF in both modes (`make flat-timing`), scan shift through
 every chain (`make scan-shift`), the four-state reset simulation, the SLVT
