@@ -276,14 +276,32 @@ set head [reach $spine_root $spine_x $port_y clk_spine_repeater]
 drive [concat $below [inputs $head]] $trunk_cell clk_port $spine_x $port_y
 
 # Socket port registers
-# Their leaves hang on a driver of their own beside the clock pin, ahead of
-# the spine's root, and delay stages bring them to the socket target below.
-# On the band drivers they came at 343.2 ps mean and 349.5 ps at most at SS
-# (run t5), against the limit of 350 ps, which left no room for an ECO.
+# Their leaves hang on a head of their own. On the band drivers they came
+# at 343.2 ps mean and 349.5 ps at most at SS (run t5), against the limit
+# of 350 ps, which left no room for an ECO.
 set socket_items [lmap leaf $socket_leaves {concat [iterm_xy [$leaf findITerm A]] [list $leaf]}]
 set socket_head [drive [inputs $socket_leaves] $trunk_cell clk_socket {*}[centroid $socket_items]]
 $socket_group addInst $socket_head
 add_group socket $socket_head $socket_iterms
+
+# The socket head hangs on the spine's tree node nearest to it, one level
+# below the root, so that most of its insertion is the spine's own trunk.
+# On a driver of its own at the clock pin (run t7), ten BUFx4 delay stages
+# made most of it: their delay grew 1.70 times from FF to SS against the
+# trunk's 1.40, so a target met at SS left the registers 69 ps before the
+# spine's mean at FF, against a window of 55.5 ps.
+lassign [iterm_xy [$socket_head findITerm A]] socket_x socket_y
+set socket_node [lindex $quarters 0]
+foreach node $quarters {
+    if {abs([lindex [iterm_xy [$node findITerm A]] 1] - $socket_y) <
+        abs([lindex [iterm_xy [$socket_node findITerm A]] 1] - $socket_y)} {
+        set socket_node $node
+    }
+}
+set net [[$socket_node findITerm Y] getNet]
+[$socket_head findITerm A] disconnect
+[$socket_head findITerm A] connect $net
+puts "socket head at [ord::dbu_to_microns $socket_x] [ord::dbu_to_microns $socket_y] um on [$socket_node getName]"
 
 # Register clock: leaves and a root
 set reg_clock [$block findNet clk_reg]
@@ -364,11 +382,11 @@ set stages {}
 set most 4
 set row_stages {}
 set most_row 8
-# The socket port registers aim at 320 ps at SS, 30 ps inside the limit
-# and within the 55 ps window of the spine's mean. From the clock pin they
-# start at about 80 ps, so they may take up to 12 stages.
-set socket_target 320.0
-set most_socket 12
+# The socket port registers aim at 300 ps at SS. On the spine's node they
+# start at about 290 ps, and routing adds about 24 ps to the spine's trunk
+# (run t7), which leaves room below the limit of 350 ps.
+set socket_target 300.0
+set most_socket 4
 for {set round 0} {$round < 6} {incr round} {
     set means [group_arrivals]
     if {!$round} {
