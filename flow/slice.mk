@@ -20,12 +20,14 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SLICE_ORFS_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_ORFS)) \
 	SLICE_VERILOG="$(abspath $(SLICE_RTL))" SLICE_SDC=$(abspath $(SLICE_SDC)) \
+	SLICE_CANONICALIZE_TCL=$(abspath $(SLICE_CANONICALIZE)) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" NUM_CORES=$(THREADS)
 
 SLICE_ORFS_RESULTS := $(SLICE_ORFS)/results/asap7/lamar_sf_slice/base
 SLICE_ORFS_OBJECTS := $(SLICE_ORFS)/objects/asap7/lamar_sf_slice/base
 
 SLICE_COMMON := flow/scripts/slice_setup.tcl
+SLICE_CANONICALIZE := flow/scripts/slice_synth_canonicalize.tcl
 
 # Flops in a scan chain. The limit is the specification's. A trial run may
 # raise it to get past the stitch, and scripts/check_floorplan.py still
@@ -67,7 +69,7 @@ slice-synth:
 		cp $(SLICE_ORFS_OBJECTS)/vars.tcl $(SLICE_DIR)/flow_vars.tcl && \
 		cp $(SLICE_ORFS)/reports/asap7/lamar_sf_slice/base/synth_stat.txt $(SLICE_DIR)/reports/synth_stat.txt && \
 		grep -E "Number of cells|Chip area" $(SLICE_DIR)/reports/synth_stat.txt,\
-		$(SLICE_CONFIG) $(SLICE_RTL) $(SLICE_SDC),\
+		$(SLICE_CONFIG) $(SLICE_RTL) $(SLICE_SDC) $(SLICE_CANONICALIZE),\
 		$(SLICE_DIR)/1_synth.v $(SLICE_DIR)/flow_vars.tcl,\
 		$(SLICE_RTL) $(SLICE_DONT_USE))
 	@grep -E "cells$$|Chip area" $(SLICE_DIR)/reports/synth_stat.txt | head -3

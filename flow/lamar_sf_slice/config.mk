@@ -8,6 +8,7 @@ export DESIGN_NICKNAME  = lamar_sf_slice
 export VERILOG_FILES    = $(SLICE_VERILOG)
 export SDC_FILE         = $(SLICE_SDC)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(SLICE_CANONICALIZE_TCL)
 
 # Synthesis is timed at the slow corner. LVT comes first, so flops and
 # clock buffers are LVT, and the mapper may pick RVT or SLVT elsewhere.
