@@ -295,7 +295,9 @@ Findings from the layout
        349.5 ps at most at SS in run ``t5``, against the limit of 350 ps.
        An ECO or the tree's own variation had no room left.
      - moderate
-     - The socket port registers' leaves get a driver of their own beside
-       the clock pin, ahead of the spine's root, and delay stages bring
-       them to 320 ps at SS, inside the 55 ps window of the spine's mean.
-     - Run ``t7``: 328.1 ps mean and 331.2 ps at most at SS. At FF they come 69 ps before the spine's mean, outside the 55 ps window, because the delay stages slow less from FF to SS than the spine's trunk (sign-off run ``top_t7``, ``signoff/pending``).
+     - First (run ``t7``), the socket port registers' leaves got a driver
+       of their own beside the clock pin, with delay stages up to 320 ps
+       at SS. Now their head hangs on the spine's tree node one level
+       below the root, so that their insertion scales with the spine's
+       trunk from FF to SS, with a target of 300 ps at SS.
+     - Run ``t7``: 328.1 ps mean and 331.2 ps at most at SS, but at FF 69 ps before the spine's mean, outside the 55 ps window, because the ten delay stages slow more from FF to SS than the spine's trunk (sign-off run ``top_t7``). Run ``t8`` on the same placement: 261.4 ps at SS and 193.4 ps at FF after global route, 33 and 20 ps before the spine's mean.

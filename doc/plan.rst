@@ -732,9 +732,18 @@ SS and about 120 ps at FF, which the budgets below state.
 
 The socket port registers came at 343.2 ps mean and 349.5 ps at most at SS
 on the band drivers (run ``t5``), which left no room under the limit of
-350 ps. Their leaves now hang on a driver of their own beside the clock
-pin, ahead of the spine's root, and delay stages bring them to a target of
-320 ps at SS, inside the 55 ps window of the spine's mean.
+350 ps. Run ``t7`` gave their leaves a driver of their own beside the clock
+pin, with ten BUFx4 delay stages up to 320 ps at SS. That met the limit
+(331.2 ps at most) but missed the window at FF: the delay stages slow by
+1.70 times from FF to SS and the wire-heavy trunk by 1.40, so the
+registers came 69 ps before the spine's mean at FF against 55.5 ps. Their
+head now hangs on the spine's tree node one level below the root, nearest
+to them, so that most of their insertion is the spine's own trunk and
+scales with it. The target is 300 ps at SS, since routing added about
+24 ps to the spine's trunk in ``t7``. On the placement of ``t7`` the tree
+then takes no delay stage, and the registers come at 287.6 ps at SS and
+217.4 ps at FF, against the spine's mean of 312.8 and 229.5 ps (run
+``t8``, clock tree stage).
 
 Budgets
 -------

@@ -281,6 +281,15 @@ after detailed routing the figures are on extracted parasitics.
      -
      - routing, drc, lvs, macros, ir pass
      - `t6 <t6.rst>`_
+   * - ``t8``
+     - top, d7f7360 on the placement of ``t7``
+     - global route (stopped in detailed route)
+     - +13.8
+     - 0
+     - +10.0 (FF)
+     - 
+     - 
+     - `t8 <t8.rst>`_
    * - ``f4``
      - both, ``s9`` and ``t7``
      - flat timing, SS and FF, both modes
