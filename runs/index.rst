@@ -287,7 +287,7 @@ after detailed routing the figures are on extracted parasitics.
      - +13.8
      - 0
      - +10.0 (FF)
-     - 
+     - 0
      - 
      - `t8 <t8.rst>`_
    * - ``f4``
