@@ -1,7 +1,7 @@
 # Flat timing of the top with the eight slices in place. One OpenSTA
 # session a corner and mode, since a second corner in the same session
-# corrupts the latency of propagated clocks. Each session holds about 9 GB
-# at 300,000 cells, so make -j4 runs the four at once on a 48 GB machine.
+# corrupts the latency of propagated clocks. Each session held about 4.3 GB
+# and took about five minutes at 4 threads on s9 and t7 (run f5).
 
 FLAT_OUT ?= build/flat_timing
 FLAT_TOP_NETLIST ?= build/lamar_sf/final.v

@@ -299,6 +299,15 @@ after detailed routing the figures are on extracted parasitics.
      -
      - stopped on the script's consistency check
      - `f4 <f4.rst>`_
+   * - ``f5``
+     - both, ``s9`` and ``t7``
+     - flat timing, SS and FF, both modes
+     - -44.7
+     - -1,097.0
+     - -15.9 (SS), -24.3 (FF)
+     -
+     - boundary figures from path searches; hold misses on ``scan_in[42]`` into slice 4
+     - `f5 <f5.rst>`_
    * - ``n1``
      - both, ``s9`` and ``t7``
      - workload and resets on the final netlists

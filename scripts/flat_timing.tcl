@@ -265,17 +265,10 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 {*}$re
 report_tns -max -digits 1 > $out_dir/$run.tns.txt
 
 # Slice boundaries
-# The worst slack over the leaf pins that a slice's output nets reach
-# outside it is that of the worst path leaving the slice, and the worst
-# over the pins its input nets reach inside it that of the worst path
-# entering it; a path from slice to slice counts for both. The pin slacks
-# come from the full analysis, and only the worst pin's path is searched
-# again, since a search through all the ports of a slice takes a minute
-# and several GB each.
-set table [open $out_dir/$run.boundary.txt w]
-set paths [open $out_dir/$run.boundary.rpt w]
-puts $table [format "%-9s %-4s %-5s %9s %9s %9s  %-44s %s" slice side check slack arrival required boundary "startpoint -> endpoint"]
-set worst_boundary {setup {} hold {}}
+# A path leaves a slice through a leaf pin that one of its output nets reaches
+# outside it, and enters through a pin that one of its input nets reaches
+# inside. A path from slice to slice counts for both.
+set boundary_pins {}
 foreach slice $slices {
     set reached {out {} in {}}
     foreach port [get_pins $slice/*] {
@@ -294,24 +287,40 @@ foreach slice $slices {
         $connected finish
     }
     foreach side {out in} {
+        if {![llength [dict get $reached $side]]} {
+            fail "$slice $side: no load pin on the far side of its port nets"
+        }
+    }
+    dict set boundary_pins $slice $reached
+}
+
+proc worst_path {pins delay} {
+    return [lindex [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+}
+
+# Worst path of each side
+# The figures come from one path search through all the pins of a side, not
+# from the pin slacks. With CRPR, OpenSTA drops at a pin the arrivals of a
+# launch that another launch dominates, and the pins upstream then get their
+# required time from the launch that was kept. Where that is the capture
+# flop's own Q to D loop, whose CRPR credit is its whole clock path, a slice
+# output pin showed up to 45 ps too much hold slack on s9 and t7 at SS, and
+# the worst pin was not the pin of the worst path.
+set table [open $out_dir/$run.boundary.txt w]
+set paths [open $out_dir/$run.boundary.rpt w]
+puts $table [format "%-9s %-4s %-5s %9s %9s %9s  %-44s %s" slice side check slack arrival required boundary "startpoint -> endpoint"]
+set figures {}
+foreach slice $slices {
+    foreach side {out in} {
         foreach {check delay} {setup max hold min} {
-            set worst ""
-            foreach pin [dict get $reached $side] {
-                set slack [get_property $pin slack_$delay]
-                if {$slack ne "INF" && ($worst eq "" || $slack < $worst_slack)} {
-                    set worst $pin
-                    set worst_slack $slack
-                }
-            }
-            if {$worst eq ""} {
+            set end [worst_path [dict get $boundary_pins $slice $side] $delay]
+            if {$end eq ""} {
+                dict set figures $slice $side $check ""
                 puts $table [format "%-9s %-4s %-5s %9s" $slice $side $check unconstrained]
                 continue
             }
-            set end [lindex [find_timing_paths -through $worst -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
             set slack [get_property $end slack]
-            if {abs($slack - $worst_slack) > 0.05} {
-                fail "$slice $side $check: the path through [get_full_name $worst] has slack $slack, its pin $worst_slack"
-            }
+            dict set figures $slice $side $check $slack
             set points [get_property $end points]
             set inside [lmap point $points {string match $slice/* [get_full_name [get_property $point pin]]}]
             set crossing [expr {$side eq "out" ? "1 0" : "0 1"}]
@@ -323,7 +332,7 @@ foreach slice $slices {
                 }
             }
             if {$index < 0} {
-                fail "$slice $side $check: the path through [get_full_name $worst] does not cross the boundary"
+                fail "$slice $side $check: the worst path through its boundary pins does not cross the boundary"
             }
             set point [lindex $points $index]
             puts $table [format "%-9s %-4s %-5s %9.1f %9.1f %9.1f  %-44s %s -> %s" $slice $side $check \
@@ -332,14 +341,48 @@ foreach slice $slices {
                 [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
             puts $paths "# $slice $side $check"
             puts $paths [captured sta::report_path_ends $end]
-            if {[dict get $worst_boundary $check] eq "" || $slack < [dict get $worst_boundary $check]} {
-                dict set worst_boundary $check $slack
-            }
         }
     }
 }
 close $table
 close $paths
+
+# Boundary check
+# Without CRPR no arrival is dropped and every pin slack is exact. The worst
+# pin slack of a side must then equal the worst path searched through its
+# pins, and the figure with CRPR may not be below that path, since the credit
+# only adds slack. The whole-design figures above keep CRPR.
+set sta_crpr_enabled 0
+set tolerance 0.05
+foreach slice $slices {
+    foreach side {out in} {
+        foreach {check delay} {setup max hold min} {
+            set pin_slack ""
+            foreach pin [dict get $boundary_pins $slice $side] {
+                set slack [get_property $pin slack_$delay]
+                if {$slack ne "INF" && ($pin_slack eq "" || $slack < $pin_slack)} {
+                    set pin_slack $slack
+                    set worst $pin
+                }
+            }
+            set end [worst_path [dict get $boundary_pins $slice $side] $delay]
+            set path_slack [expr {$end eq "" ? "" : [get_property $end slack]}]
+            set figure [dict get $figures $slice $side $check]
+            if {$pin_slack eq "" || $path_slack eq "" || $figure eq ""} {
+                if {"$pin_slack$path_slack$figure" ne ""} {
+                    fail "$slice $side $check: constrained in only some of the pin slack ('$pin_slack'), the path without CRPR ('$path_slack') and the path with CRPR ('$figure')"
+                }
+                continue
+            }
+            if {abs($path_slack - $pin_slack) > $tolerance} {
+                fail "$slice $side $check without CRPR: the worst path through the boundary has slack $path_slack, the worst pin [get_full_name $worst] $pin_slack"
+            }
+            if {$figure < $path_slack - $tolerance} {
+                fail "$slice $side $check: slack $figure with CRPR, below the $path_slack of the worst path without"
+            }
+        }
+    }
+}
 
 # Summary
 set misses {}
@@ -348,6 +391,16 @@ if {$setup_wns < 0} {
 }
 if {$hold_wns < 0} {
     lappend misses "hold WNS [format %.1f $hold_wns] ps"
+}
+set worst_boundary {setup {} hold {}}
+foreach slice $slices {
+    foreach side {out in} {
+        dict for {check slack} [dict get $figures $slice $side] {
+            if {$slack ne "" && ([dict get $worst_boundary $check] eq "" || $slack < [dict get $worst_boundary $check])} {
+                dict set worst_boundary $check $slack
+            }
+        }
+    }
 }
 set boundary [dict map {check slack} $worst_boundary {
     expr {$slack eq "" ? "none" : [format %.1f $slack]}
