@@ -301,3 +301,24 @@ Findings from the layout
        below the root, so that their insertion scales with the spine's
        trunk from FF to SS, with a target of 300 ps at SS.
      - Run ``t7``: 328.1 ps mean and 331.2 ps at most at SS, but at FF 69 ps before the spine's mean, outside the 55 ps window, because the ten delay stages slow more from FF to SS than the spine's trunk (sign-off run ``top_t7``). Run ``t8`` on the same placement: 261.4 ps at SS and 193.4 ps at FF after global route, 33 and 20 ps before the spine's mean.
+   * - L7
+     - Synthesis still merged register copies that the RTL keeps apart. In
+       run ``s9`` the low byte of ``u_decide.s3_payload`` (the S3 set) was
+       folded into ``u_half_high.s3_set``, and each half's ``s3_bad`` and
+       ``s3_single_error`` into those of ``u_decide``: 24 flops in all. The
+       pending table's line registers, the replay payload and the
+       double-bit error log then read the eastern half's set across the
+       strip, which review finding L5 had meant to stop. Synthesis also
+       packed four slots of the replay queue's ``dep`` and ``blocker``
+       arrays into one word, so that the flops of slot 4 carried the name
+       of slot 1. The sign-off's ``rtl`` check, which pairs registers by
+       name, found 2,276 registers that differed (run ``slice_s9``).
+     - moderate
+     - A synthesis hook (``flow/scripts/slice_synth_canonicalize.tcl``)
+       keeps every copy and maps the two arrays one word a slot. The RTL
+       is unchanged. The slice has 24 more flops (5,314) and 27,766 cells
+       after synthesis.
+     - Run ``r1``: the slice's ``rtl`` check passes on the routed database;
+       it fails only on the pending row of run ``slice_s9``, which no longer
+       matches a miss. The final database has 32,249 cells and 4,854.3 um2
+       of cell area, against 31,904 and 4,818.0 um2 in run ``s9``.

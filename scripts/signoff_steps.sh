@@ -9,11 +9,23 @@ log_dir=build/signoff_steps
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 git rev-parse HEAD >"$log_dir/commit" 2>/dev/null || echo "no git checkout" >"$log_dir/commit"
+# make exports variables that its files derive from others: THREADS (4 by
+# default), and SLICE_LEF, SLICE_LIB, SLICE_FAST_LIB and SLICE_VIEW_CLOCK
+# from SLICE_ABSTRACT. A step's own make takes an exported variable from the
+# environment before it derives it again, so under `make signoff` the
+# top's layout of the first try at the release (run r1) read the placement-
+# level views and an ideal slice clock, although SLICE_ABSTRACT named the
+# routed slice's views, and ran at 4 threads. Every such variable goes here.
+for var in THREADS SLICE_LEF SLICE_LIB SLICE_FAST_LIB SLICE_VIEW_CLOCK \
+    TOP_LEFS_LIST TOP_LIBS_LIST TOP_FAST_LIBS_LIST; do
+    unset "$var"
+done
+
 # Each level's layout is built at a fixed thread count, since the router's
 # result depends on it: both levels at 8. Steps that do not depend on each
 # other run side by side: the slice's sign-off beside the top's layout, and
 # the top's sign-off beside the views and the project's checks.
-threads=${THREADS:-8}
+threads=${LAYOUT_THREADS:-8}
 slice_threads=${SLICE_THREADS:-8}
 signoff_jobs=${SIGNOFF_JOBS:-6}
 check_threads=${CHECK_THREADS:-4}

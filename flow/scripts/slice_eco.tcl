@@ -103,6 +103,7 @@ foreach inst [$block getInsts] {
     }
 }
 set rerouted 0
+set touched_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -118,16 +119,40 @@ foreach net [$block getNets] {
         }
     }
     incr rerouted $touched
+    if {$touched} {
+        dict set touched_nets $name 1
+    }
 }
-# detailed_route reads the wires that stay as its own first try and lays
-# new ones over them: on the top of t4, keeping the untouched nets' wires
-# gave 1.45 million markers after the first iteration. Every signal wire
-# therefore goes. An incremental global route read after the routed
-# database knows only the nets that it reroutes: in run s8 it routed 82
-# nets on a grid it took as 1% used and stopped on 3 overflows beside an
-# SRAM's pins (GRT-0232). The guides are therefore made again for every
-# net, with the capacity and options of the global route stage, and an
-# overflow stops the stage there too.
+# Every signal wire goes, and the detailed router lays them all again, but
+# each untouched net keeps the guides of the global route stage, which the
+# route stage followed. In run r1 the stage made new guides for every net by
+# a global route of its own: setup at SS went from +17.4 ps on the routed
+# database to -103.6 ps after the new route, for 41 changed cells. With the
+# guides kept (run s10, on the same routed database) it stayed at +16.1 ps,
+# and the router left four markers beside SRAM u_half_high.g_word[0], one
+# of them a short between the SRAM's clock net and a repeater's net, which
+# are open (signoff/pending). Kept wires are no option: detailed_route reads the wires that stay as its own
+# first try and lays new ones over them (on the top of t4 this gave 1.45
+# million markers after the first iteration). A global route of every net
+# still runs, with the capacity and options of the global route stage, to
+# give the touched and new nets guides that fit the rest, and an overflow
+# stops the stage there.
+set kept_guides {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched_nets [$net getName]]} {
+        continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides]} {
+        dict set kept_guides [$net getName] $guides
+    }
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -144,6 +169,19 @@ global_route -verbose -allow_congestion -congestion_iterations 20 \
 if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
     error "global route overflows, see $congestion_file"
 }
+set restored 0
+dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $created setIsConnectedToTerm $to_term
+        $created setIsJumper $jumper
+    }
+    incr restored
+}
+puts "eco: $restored untouched nets keep the guides of the global route stage"
 
 check_placement -verbose
 global_connect
