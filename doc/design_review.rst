@@ -300,7 +300,7 @@ Findings from the layout
        at SS. Now their head hangs on the spine's tree node one level
        below the root, so that their insertion scales with the spine's
        trunk from FF to SS, with a target of 300 ps at SS.
-     - Run ``t7``: 328.1 ps mean and 331.2 ps at most at SS, but at FF 69 ps before the spine's mean, outside the 55 ps window, because the ten delay stages slow more from FF to SS than the spine's trunk (sign-off run ``top_t7``). Run ``t8`` on the same placement: 261.4 ps at SS and 193.4 ps at FF after global route, 33 and 20 ps before the spine's mean.
+     - Run ``t7``: 328.1 ps mean and 331.2 ps at most at SS, but at FF 69 ps before the spine's mean, outside the 55 ps window, because the ten delay stages slow more from FF to SS than the spine's trunk (sign-off run ``top_t7``). Run ``t8`` on the same placement: 261.4 ps at SS and 193.4 ps at FF after global route, 33 and 20 ps before the spine's mean. Run ``t9`` (routed, extracted): 302.4 ps mean and 305.1 ps at most at SS, 33.8 ps before the spine's mean at SS and 19.7 ps at FF; sign-off's clocks check finds no port register outside the window (top_t9).
    * - L7
      - Synthesis still merged register copies that the RTL keeps apart. In
        run ``s9`` the low byte of ``u_decide.s3_payload`` (the S3 set) was

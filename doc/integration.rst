@@ -440,18 +440,15 @@ integration:
 
 - The SRAM model is typical only. Every timing figure that passes through
   an SRAM is an estimate, at every corner, and so is the SRAMs' power.
-- The slice of run s8 and the top of run t5 were routed and then extracted
-  without their ECO stage. The slice's ECO stopped in its incremental
-  global route, and the top's was not run. Every timing figure of s8, t5
-  and of the flat timing run f3 on them is of the unrepaired routes.
-- Neither s8 nor t5 has had a whole sign-off run. The slice had a partial
-  run (slice_s8), and the top's drop, DRC and LVS have not been run on t5.
-  The grid's new M6 and M7 straps, built for the DRC markers of run o3,
-  are therefore not yet judged by the deck.
-- The power has not been measured with the workload's activity on s8 or
-  t5, and the SLVT share has not been measured on s8.
+- The top of run t9 was built and balanced on the views of the slice of
+  release run r1, whose ECO gave new guides to every net (-47.5 ps inside
+  the slice at SS). The slice of the committed flow is that of run s10,
+  whose views were not built; the flat run f7 pairs the s10 slice with the
+  t9 top and meets timing, but no single flow run has built that pair.
+- The slice of s10 has four router markers, one a short, so its GDS is not
+  clean, and the top's drop misses its 2% share (top_t9).
 - The rows cut at the SRAM corners are in no routed slice yet.
-- No run on record has built the views with ``make views`` yet.
+- ``make views`` has not been run on t9: its views are those of s9 and t7.
 - The views contain no abstract or Liberty model of the whole block.
 
 Figures and their runs
@@ -468,64 +465,66 @@ without its ECO stage.
      - Value
      - Run
    * - slice setup at SS
-     - -44.7 ps, 9 of 11,288 endpoints, in the S3 decision loop of
-       ``u_decide``
-     - s9 after its ECO and Vt stages (whole sign-off slice_s9)
+     - +16.1 ps; sign-off finds no setup or hold miss at any corner
+     - s10 after its ECO and Vt stages (whole sign-off slice_s10)
    * - slice hold
-     - +17.0 ps at SS, -3.5 ps at FF on 6 scan-shift endpoints
-     - s9 (slice_s9)
+     - +26.3 ps at SS, +2.3 ps at FF
+     - s10 (slice_s10)
    * - slice router markers, shorts, DRC
-     - 0 markers, 0 shorts, no DRC error in 44 of 216 windows
-     - s9 (slice_s9)
+     - 4 markers at the north-east corner of SRAM
+       ``u_half_high.g_word[0]``, one of them a short between the SRAM's
+       clock net and a repeater's net; no DRC error in 44 of 216 windows
+     - s10 (slice_s10)
    * - slice hold chains
-     - 2,794 SLVT ``BUFx2`` cells at 130 inputs, 508 loads tapped
-     - s9
+     - 2,617 SLVT ``BUFx2`` cells at 130 inputs, 509 loads tapped
+     - r1 (and s10, which shares its route)
    * - slice clock insertion at its registers
-     - mean 232.8 ps (210.1 to 265.2) at SS, mean 159.2 ps (146.4 to
-       181.2) at FF, against the plan's 150 ps
-     - s9
+     - mean 233.5 ps (210.3 to 256.8) at SS, mean 159.0 ps (145.3 to
+       177.7) at FF, against the plan's 150 ps
+     - s10
    * - slice clock slew
-     - within 60 ps at TT (73.3 ps worst at SS)
-     - s9 (slice_s9)
+     - 66.1 ps worst at a register at SS in the flow's report
+     - s10
    * - top setup at SS
-     - +10.2 ps
-     - t7 after its ECO (top_t7: met at every corner)
+     - +9.4 ps; sign-off finds no setup or hold miss at any corner
+     - t9 after its ECO (top_t9)
    * - top hold
-     - -30.1 ps at SS and -33.4 ps at FF on one scan input into slice 4
-     - t7 (top_t7)
+     - +19.6 ps at SS, +4.9 ps at FF
+     - t9 (top_t9)
    * - top router markers
      - 0
-     - t7
+     - t9
    * - socket port registers, clock insertion
-     - mean 328.1 ps (319.7 to 331.2) at SS, mean 193.4 ps (187.1 to
-       196.9) at FF; at FF 69 ps before the spine's mean, outside the
-       55 ps window
-     - t7 (top_t7)
+     - mean 302.4 ps (294.3 to 305.1) at SS, mean 227.9 ps (222.0 to
+       230.4) at FF; 33.8 and 19.7 ps before the spine's mean, within the
+       window of the clocks check
+     - t9 (top_t9)
    * - spine registers, clock insertion
-     - mean 358.8 ps (307.8 to 381.5) at SS, mean 256.1 ps at FF
-     - t7
+     - mean 336.2 ps (294.3 to 353.8) at SS, mean 247.6 ps at FF
+     - t9
    * - slice registers after the spine's, by their mean
-     - 193 to 220 ps at SS, 106 to 166 ps at FF; the southern rows are
+     - 191 to 215 ps at SS, 104 to 162 ps at FF; the southern rows are
        past the budgets' 150 ps at FF
-     - t7
+     - t9, on the views of the r1 slice
    * - paths across the slice boundary
-     - no flat figure stands for s9 and t7 (run f4 stopped on the flat
-       script's own check); the figures of f3 below counted the top's
-       port budgets from the mean of all flat registers, slices included,
-       and are not a measure of the budgets
-     - f4, f3
+     - flat, all eight places, extracted parasitics of both levels: met at
+       SS and FF in both modes; closest setup 39.7 ps at SS, closest hold
+       5.5 ps at FF
+     - f7 (slice of s10 in the top of t9)
    * - static drop
-     - within 1% in the slice and 2% at the top
-     - slice_s9, top_t7
+     - within 1% in the slice; at the top 2.68% on VDD and 2.23% on VSS
+       against 2%
+     - slice_s10, top_t9
    * - power with the workload's activity
-     - 232.0 mW for the block, each slice counted at 27.8 mW (12 mW of it
-       the four SRAMs at an assumed 3 mW each)
-     - o3 on the top of t4, slices of o2 on s6
+     - 235 mW for the block in the top's drop analysis, each slice counted
+       at the 28.14 mW of its own run (12 mW of it the four SRAMs at an
+       assumed 3 mW each)
+     - top_t9, with the slice run of r1
 
 The clock arrival at each slice's clock pin and at the slice's latest
 register (the pin's arrival plus the latest register in the slice's view),
-taken from the final stage's clock report of run t5 (without ECO). The
-offset is from the mean arrival at the spine's registers.
+taken from the final stage's clock report of run t9 on the views of the r1
+slice. The offset is from the mean arrival at the spine's registers.
 
 .. list-table::
    :header-rows: 1
@@ -538,31 +537,32 @@ offset is from the mean arrival at the spine's registers.
      - The same at FF
    * - 0, 1
      - 0
-     - 283.7, 283.6 ps
-     - 179.0, 179.0 ps
-     - 207.4, 207.4 ps
-     - 126.8, 126.7 ps
+     - 280.8, 280.8 ps
+     - 176.6, 176.6 ps
+     - 191.4, 191.5 ps
+     - 103.6, 103.7 ps
    * - 2, 3
      - 1
-     - 282.3, 281.8 ps
-     - 194.2, 193.8 ps
-     - 206.0, 205.5 ps
-     - 141.9, 141.5 ps
+     - 283.1, 283.2 ps
+     - 194.9, 195.0 ps
+     - 193.7, 193.8 ps
+     - 122.0, 122.0 ps
    * - 4, 5
      - 2
-     - 308.8, 308.6 ps
-     - 227.3, 227.1 ps
-     - 232.5, 232.4 ps
-     - 175.0, 174.8 ps
+     - 304.3, 304.4 ps
+     - 223.3, 223.4 ps
+     - 215.0, 215.0 ps
+     - 150.4, 150.5 ps
    * - 6, 7
      - 3
-     - 301.1, 301.1 ps
-     - 232.5, 232.4 ps
-     - 224.8, 224.8 ps
-     - 180.2, 180.2 ps
+     - 303.7, 303.7 ps
+     - 234.7, 234.6 ps
+     - 214.4, 214.3 ps
+     - 161.7, 161.7 ps
 
 The worst slack of the functional paths that cross each slice's boundary,
-from flat timing run f3 on s8 and t5 (both without ECO):
+from flat timing run f7 (the slice of s10 in the top of t9, extracted
+parasitics of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -572,18 +572,18 @@ from flat timing run f3 on s8 and t5 (both without ECO):
      - Hold into it at FF
      - Hold out of it at FF
    * - 0, 1
-     - +7.1, +6.7 ps
-     - +141.9, +146.8 ps
-     - +45.3, +45.2 ps
+     - +100.6, +100.7 ps
+     - +32.9, +30.9 ps
+     - +98.4, +121.7 ps
    * - 2, 3
-     - +5.6, +4.9 ps
-     - +136.2, +139.1 ps
-     - +59.3, +58.9 ps
+     - +103.2, +102.9 ps
+     - +5.5, +6.7 ps
+     - +116.9, +132.7 ps
    * - 4, 5
-     - +30.5, +29.8 ps
-     - +101.4, +103.2 ps
-     - +90.4, +90.2 ps
+     - +122.7, +122.6 ps
+     - +17.6, +17.6 ps
+     - +153.1, +156.5 ps
    * - 6, 7
-     - +1.2, -250.5 ps
-     - +113.3, +102.1 ps
-     - +95.1, +95.1 ps
+     - +98.6, +122.1 ps
+     - +5.6, +5.7 ps
+     - +160.9, +171.7 ps

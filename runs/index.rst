@@ -317,3 +317,75 @@ after detailed routing the figures are on extracted parasitics.
      -
      - miss latency 11 cycles, 100 probes per 100 cycles
      - `n1 <n1.rst>`_
+   * - ``r1``
+     - both, 2fd7366, ``make signoff`` from a clean clone
+     - slice final, GDS and sign-off; top stopped in detailed route
+     - -47.5 (slice)
+     - -116.5 (slice)
+     - +1.3 (FF, slice)
+     - 0 (0 router markers, slice)
+     - 32,249, 4,854 (slice)
+     - `r1 <r1.rst>`_
+   * - ``slice_r1``
+     - slice, ``r1``
+     - whole sign-off
+     - -47.5
+     - -116.5
+     - met
+     -
+     - rtl passes but for its stale pending row; slack and electrical open
+     - `r1 <r1.rst>`_
+   * - ``s10``
+     - slice, c2d3ea7 ECO on the route of ``r1``
+     - final after ECO and Vt stage, GDS
+     - +16.1
+     - 0
+     - +26.3 (SS), +2.3 (FF)
+     - 4 router markers, one a short
+     - 32,249, 4,854
+     - `s10 <s10.rst>`_
+   * - ``slice_s10``
+     - slice, ``s10``
+     - whole sign-off, ``--record``
+     - met
+     - 0
+     - met
+     -
+     - slack, rtl, drc, ir pass; routing and lvs fail on the markers; electrical open
+     - `s10 <s10.rst>`_
+   * - ``t9``
+     - top, 2fd7366 on the routed views of ``r1``, 8 threads
+     - final after ECO, GDS
+     - +9.4
+     - 0
+     - +19.6 (SS), +4.9 (FF)
+     - 0 (0 router markers)
+     - 25,520, 3,708 (spine)
+     - `t9 <t9.rst>`_
+   * - ``top_t9``
+     - top, ``t9``
+     - whole sign-off
+     - met
+     - 0
+     - met
+     -
+     - slack, clocks, routing, lvs pass; ir and electrical open
+     - `t9 <t9.rst>`_
+   * - ``f6``
+     - both, slice of ``r1`` and ``t9``
+     - flat timing, SS and FF, both modes
+     - -47.5
+     - -931.9
+     - +24.2 (SS), +1.3 (FF)
+     -
+     - the only miss is inside the ``r1`` slice; every boundary met
+     - `f6 <f6.rst>`_
+   * - ``f7``
+     - both, slice of ``s10`` and ``t9``
+     - flat timing, SS and FF, both modes
+     - +10.1
+     - 0
+     - +26.3 (SS), +2.3 (FF)
+     -
+     - met at both corners in both modes
+     - `f6 <f6.rst>`_
