@@ -84,3 +84,18 @@ parasitics``), since the stage reads extracted parasitics, which do not
 cover nets that it makes, so it took a weak buffer on a long wire for a
 repair. Not yet tried: a second repair round on the new route's
 extraction, or a repair that judges new nets by their placement.
+
+Sign-off with the pending rows of this run
+------------------------------------------
+
+With the slice's pending rows rewritten for this run (routing, lvs and
+electrical in, slack out), the whole sign-off ran again with
+``--record`` and wrote the slice's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  routing      4 of 9 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lamar_sf_slice (not signed off): 24 passed; open: routing, lvs, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
