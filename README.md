@@ -34,10 +34,10 @@ and the runs are recorded in [runs/index.rst](runs/index.rst).
 | Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +16.1 ps at SS in the final stage; sign-off's slack check finds no miss (`r1` with the old ECO: -47.5 ps) | `s10`, `slice_s10` |
 | Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +9.4 ps at SS in the final stage; sign-off's slack check finds no miss | `t9`, `top_t9` |
 | Hold at SS and FF | no violation | slice +2.3 ps at FF, top +4.9 ps at FF; sign-off finds no miss at either level | `s10`, `t9` |
-| Routing and DRC | no marker | slice: 4 router markers, one a short, at the north-east corner of SRAM `u_half_high.g_word[0]`, so routing and lvs fail, **not met**; top: 0 markers, routing and lvs pass | `slice_s10`, `top_t9` |
+| Routing and DRC | no marker | slice: 4 router markers, one a short, at the north-east corner of SRAM `u_half_high.g_word[0]`, so routing and lvs fail, **not met**; top: 0 markers, routing, lvs and drc pass (the deck on 392 of 1,960 windows) | `slice_s10`, `top_t9` |
 | Clock insertion at the socket port registers | at most 350 ps, within the port window | 302.4 ps mean, 305.1 ps max at SS; the clocks check's window passes | `t9`, `top_t9` |
 | Slew | 320 ps | slice 162 pins over at SS (worst 428 ps), top 13 (worst 379 ps), **not met** | `slice_s10`, `top_t9` |
-| Static IR drop | 1% in the slice, 2% at the top | slice passes; top 2.68% on VDD and 2.23% on VSS, **not met** | `slice_s10`, `top_t9` |
+| Static IR drop | 1% in the slice, 2% at the top | slice passes; top 2.68% on VDD and 2.23% on VSS, **not met** (the earlier pass of `top_t7` counted the block without its slices' power) | `slice_s10`, `top_t9` |
 | Flat timing, SS and FF, both modes | no violation | with the `r1` slice: setup -47.5 ps at SS inside the slices (the `r1` slice's own S3 loop), every boundary met (setup 61.2 ps at SS, hold 4.8 ps at FF), FF met; with the `s10` slice: see `f7` | `f6`, `f7` |
 | Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists of the `r1` slice and `t9` | `b2`, `top_t9` steps |
 | Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `top_t9` steps |
@@ -72,8 +72,10 @@ and `t9`).
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 the four router markers and the short of the slice's ECO route, slew at
-both levels, the top's IR drop, flat timing with the slice of the committed
-flow, the slice's clock insertion against the plan's 150 ps, the
+both levels, the top's IR drop, the levels check (no top on the `s10`
+slice yet, and the `r1` slice's own run fails), flat timing on a top
+built on the `s10` slice (`f7` meets it with the `t9` top, built on the
+`r1` slice's views), the slice's clock insertion against the plan's 150 ps, the
 different-set update rate, and one `make signoff` from a clean checkout
 that runs through.
 
