@@ -364,12 +364,12 @@ after detailed routing the figures are on extracted parasitics.
      - `t9 <t9.rst>`_
    * - ``top_t9``
      - top, ``t9``
-     - whole sign-off
+     - whole sign-off, then again with ``--record``
      - met
      - 0
      - met
      -
-     - slack, clocks, routing, lvs pass; ir and electrical open
+     - slack, clocks, routing, lvs, drc pass; ir, electrical and levels open
      - `t9 <t9.rst>`_
    * - ``f6``
      - both, slice of ``r1`` and ``t9``

@@ -90,3 +90,15 @@ cycles, 100 probes per 100 cycles, both resets) all passed but flat timing,
 which misses inside the ``r1`` slice. ``make views`` was not run: the
 stopped top of ``r1`` had rebuilt the slice's stages up to placement at 4
 threads in this folder, so that make would have rebuilt the slice.
+
+With the top's pending rows rewritten for this run (slack and clocks out,
+ir in), the whole sign-off ran again with ``--record`` and wrote the top's
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+   OPEN  ir           0 of 2 items passed
+   OPEN  levels       0 of 1 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lamar_sf (not signed off): 25 passed; open: ir, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record

@@ -25,7 +25,10 @@ from the runs that followed, each named: the slice's layout of `r1`, the
 slice's ECO again on that route with the fixed ECO (`s10`), the top built
 on the `r1` slice as the fixed script builds it (`t9`), their sign-off runs
 (`slice_s10`, `top_t9`) and flat timing (`f6`, `f7`). The top of `t9` was
-balanced against the views of the `r1` slice, not of `s10`. Every miss
+balanced against the views of the `r1` slice, not of `s10`. The tool's
+verdicts, with the pending rows of this commit: `SIGNOFF OPEN lamar_sf_slice`
+(open: routing, lvs, electrical) and `SIGNOFF OPEN lamar_sf` (open: ir,
+electrical, levels). Every miss
 stands in [signoff/pending](signoff/pending) with its figure and cause,
 and the runs are recorded in [runs/index.rst](runs/index.rst).
 
@@ -70,12 +73,13 @@ the netlist bench, and the project's own checks of scan, reset, floorplan,
 threshold-voltage share and socket insertion (all passed on the `r1` slice
 and `t9`).
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending):
+Open, with the sign-off misses each given with its figure and cause in
+[signoff/pending](signoff/pending):
 the four router markers and the short of the slice's ECO route, slew at
 both levels, the top's IR drop, the levels check (no top on the `s10`
 slice yet, and the `r1` slice's own run fails), flat timing on a top
 built on the `s10` slice (`f7` meets it with the `t9` top, built on the
-`r1` slice's views), the slice's clock insertion against the plan's 150 ps, the
+`r1` slice's views) and the partition budgets set again from it, the slice's clock insertion against the plan's 150 ps, the
 different-set update rate, and one `make signoff` from a clean checkout
 that runs through.
 
