@@ -15,17 +15,30 @@ set_flow_options
 set block [ord::get_db_block]
 
 # Extracted parasitics at both corners
-proc read_extracted {name} {
+# A net that the repair makes or changes has no extracted parasitics. With
+# the extraction alone, the repair judged such nets by wire-load models
+# (EST-0027), which count no wire: in run s10 it put a BUFx3 in front of
+# 37.8 fF of wire and left _38762_/A at 428 ps, and 162 pins stayed over the
+# slew limit. Placement estimates made ahead of reading the extraction set
+# the source for the nets that the repair touches, while every other net
+# keeps its extracted parasitics.
+proc read_extracted {name {estimate_new 0}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::stage_dir/$name.spef
+    if {$estimate_new} {
+        estimate_parasitics -placement
+    }
     foreach corner {ss ff} {
         read_spef -corner $corner $::stage_dir/$name.spef
     }
 }
-read_extracted eco_before
+read_extracted eco_before 1
 read_built_constraints
 report_corners eco_before
+puts [format "eco_before: %d slew, %d capacitance, %d fanout violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 
 # A route that meets timing and the electrical limits needs no ECO: the
 # stage then copies the routed database, since this session's extraction
@@ -75,7 +88,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-repair_design
+# Placement estimates of the new nets leave out the detours that routing
+# adds in the strip, so the repair aims 20% under the slew and capacitance
+# limits on the nets that it changes.
+repair_design -slew_margin 20 -cap_margin 20
+puts [format "eco: after repair_design ss WNS %.1f ps, %d slew violations by the repair's parasitics" \
+    [expr {[worst ss max] * 1e12}] [sta::max_slew_violation_count]]
 repair_timing -setup -setup_margin 5 -max_iterations 100 -verbose
 repair_hold 5
 # Resized cells were locked with the rest, and a wider one would stay on
@@ -194,10 +212,85 @@ detailed_route -output_drc $drc_file -drc_report_iter_step 5 -droute_end_iter 30
 if {![file exists $drc_file]} {
     error "the router wrote no DRC report"
 }
-set channel [open $drc_file]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+# Marker boxes from the router's report; a count that does not match the
+# boxes read stops the stage.
+proc read_markers {drc_file} {
+    set channel [open $drc_file]
+    set text [read $channel]
+    close $channel
+    set boxes {}
+    foreach {all x0 y0 x1 y1} [regexp -all -inline \
+            {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    set markers [regexp -all -line {^\s*violation type} $text]
+    if {[llength $boxes] != $markers} {
+        error "$drc_file: $markers markers but [llength $boxes] boxes read"
+    }
+    return $boxes
+}
+set marker_boxes [read_markers $drc_file]
+set markers [llength $marker_boxes]
 puts "eco: $markers DRC markers"
+
+# The router can end stuck on a few markers (run s10: four at the north-east
+# corner of SRAM u_half_high.g_word[0] from the 5th iteration to the 30th).
+# Routing the marker nets alone again left them as they were, and new guides
+# for the 285 nets within 2 um did not converge in six iterations. Here every
+# net with a guide within 1 um of a marker loses its wires but keeps its
+# guides, and the router lays them again around the wires that stay. At most
+# two rounds, and a round that does not lower the count ends them.
+set dbu [$block getDbUnitsPerMicron]
+for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+    set windows {}
+    foreach box $marker_boxes {
+        lassign $box x0 y0 x1 y1
+        lappend windows [list [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
+            [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]]
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set near 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach window $windows {
+                lassign $window wx0 wy0 wx1 wy1
+                if {[$box xMin] <= $wx1 && [$box xMax] >= $wx0 && [$box yMin] <= $wy1 && [$box yMax] >= $wy0} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                break
+            }
+        }
+        if {$near} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    set round_file $report_dir/eco_drc_round$round.rpt
+    file delete $round_file
+    detailed_route -output_drc $round_file -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
+    if {![file exists $round_file]} {
+        error "the router wrote no DRC report"
+    }
+    set round_boxes [read_markers $round_file]
+    puts "eco: marker round $round, $cleared nets routed again on their guides, [llength $round_boxes] DRC markers"
+    if {[llength $round_boxes] >= $markers} {
+        if {[llength $round_boxes] > $markers} {
+            puts "eco: marker round $round left more markers than it started with ($markers)"
+        }
+        set markers [llength $round_boxes]
+        break
+    }
+    set marker_boxes $round_boxes
+    set markers [llength $round_boxes]
+}
+puts "eco: $markers DRC markers at the end"
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
@@ -211,3 +304,6 @@ write_stage 9_eco
 read_extracted eco_after
 file copy -force $stage_dir/eco_after.spef $stage_dir/9_eco.spef
 report_corners eco_after
+puts [format "eco_after: %d slew, %d capacitance, %d fanout violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]

@@ -14,6 +14,13 @@ set rules $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # The rules hold one process corner, so both timing corners read the same
 # SPEF, after the SDC so that its loads count.
+# A net that the repair makes or changes has no extracted parasitics. With
+# the extraction alone the repair judged such nets by wire-load models
+# (EST-0027), which count no wire: in run t9 it inserted 84 buffers for 69
+# slew violations, and 13 pins stayed over the limit, such as
+# scan_out_buffer_3/Y at 379 ps. Placement estimates made ahead of reading
+# the extraction set the source for the nets that the repair touches,
+# while every other net keeps its extracted parasitics.
 proc read_extracted {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rules
@@ -24,10 +31,14 @@ proc read_extracted {name} {
 }
 read_extracted eco_before
 read_built_constraints
+estimate_parasitics -placement
 foreach corner {ss ff} {
     read_spef -corner $corner $build/eco_before.spef
 }
 report_corners eco_before
+puts [format "eco_before: %d slew, %d capacitance, %d fanout violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 
 # A route that meets timing and the electrical limits needs no ECO: the
 # stage then copies the routed database, since this session's extraction has
@@ -81,7 +92,10 @@ global_route -start_incremental
 foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
 }
-repair_design
+# Placement estimates of the new nets leave out the detours of routing, so
+# the repair aims 20% under the slew and capacitance limits on the nets
+# that it changes.
+repair_design -slew_margin 20 -cap_margin 20
 foreach port {scan_en test_mode} {
     set_case_analysis 0 [get_ports $port]
 }
@@ -89,7 +103,13 @@ repair_timing -setup -setup_margin 5 -max_passes 2 -max_iterations 100 -verbose
 # As in the clock tree stage, HB4xp67 may serve for hold.
 set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
+# The hold repair judges the nets that repair_design changed by their
+# placement estimates. In run t10 it ended at +5.7 ps by them, and the new
+# route's extraction gave -16.1 ps at SS on scan_in[39] into u_slice4,
+# whose input buffer repair_design had made stronger: the estimate of a
+# long wire on the upper layers is slower than its extraction. The margin
+# covers that gap of 21.8 ps.
+repair_timing -hold -hold_margin 25 -max_buffer_percent 20 -verbose
 set_dont_use $hold_cells
 
 foreach inst [$block getInsts] {
@@ -169,3 +189,6 @@ check_antennas -report_file $report_dir/eco_antennas.txt
 write_stage 9_eco
 read_extracted eco_after
 report_corners eco_after
+puts [format "eco_after: %d slew, %d capacitance, %d fanout violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]

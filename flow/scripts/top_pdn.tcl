@@ -88,6 +88,31 @@ add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.656 -pitch $mesh_pitc
     -extend_to_boundary -allow_out_of_core
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.656 -pitch $mesh_pitch -offset 2.528 \
     -extend_to_boundary -allow_out_of_core
+# A pair of M6 straps across the middle of each slice row
+# Sign-off's drop analysis takes each slice's current out of every M5 strap
+# at the strap's middle, the slice's middle height. In run t9 (top_t9) the
+# nearest M6 straps of the mesh crossed the slice's VDD straps 4.6 and 5.5 um
+# away from there and its VSS straps 2.3 and 7.8 um away, and the M5 straps
+# (0.12 um wide, 3.9 ohm/um) carried about 0.7 mA each over that length:
+# 16 of the 18.7 mV of drop on VDD. With M5 taken as lossless the same
+# analysis gave 2.7 mV. A VDD strap 0.6 um below the middle and a VSS strap
+# 0.6 um above it, joined to the slice's M5 straps below and to the M7
+# straps above, feed each strap next to that point. In the slice the pair
+# also sits where its own rows draw their current from the strap.
+set slice_height [expr {[[ord::get_db] findMaster lamar_sf_slice] ne "NULL"
+    ? [[[ord::get_db] findMaster lamar_sf_slice] getHeight] / double($dbu) : 0}]
+if {$slice_height <= 0} {
+    error "no slice master"
+}
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set middle_y0 [expr {[lindex $slice_ys 0] / double($dbu) + $slice_height / 2}]
+# pdngen puts the first strap's centre line at the offset from the core's
+# lower edge (seen in this stage's database), so the offset names the
+# middle of the VDD strap.
+set middle_offset [expr {$middle_y0 - 0.6 - $core_y0}]
+puts "slice middle straps: first middle at $middle_y0 um, offset $middle_offset um, pitch $row_pitch um"
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.656 -pitch $row_pitch -offset $middle_offset \
+    -starts_with POWER -extend_to_boundary -allow_out_of_core
 add_pdn_connect -grid top -layers {M5 M6} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
@@ -102,4 +127,23 @@ add_pdn_connect -grid slices -layers {M5 M6} -cut_pitch {0.078 0.078}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Each slice row must have its middle pair where it was meant to go.
+foreach net {VDD VSS} low {-0.872 0.328} {
+    set found {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+                dict set found [$box yMin] 1
+            }
+        }
+    }
+    foreach y $slice_ys {
+        set want [expr {round(($y / double($dbu) + $slice_height / 2 + $low) * $dbu)}]
+        if {![dict exists $found $want]} {
+            error "no $net M6 strap at [expr {$want / double($dbu)}] um in the middle of the slice row at [expr {$y / double($dbu)}] um"
+        }
+    }
+}
+puts "slice middle straps: in place on all [llength $slice_ys] slice rows"
 write_db $build/3_pdn.odb
