@@ -235,6 +235,12 @@ The block has one supply, ``VDD`` (0.7 V nominal), and the ground ``VSS``.
      - top
      - 0.544 um wide, 10.08 um pitch
      - landing of the via stacks from M5 to M8, with cuts 78 nm apart
+   * - M6
+     - top
+     - one pair on each slice row, 0.544 um wide: ``VDD`` 0.6 um below the
+       slices' middle height, ``VSS`` 0.6 um above it
+     - feeds the middle of every slice M5 strap, joined to M5 below and M7
+       above (added in commit 7aed70a, run t10)
    * - M8 (horizontal), M9 (vertical)
      - top
      - 1.6 um wide in pairs of ``VDD`` and ``VSS`` 1.6 um apart, 10.08 um
@@ -251,10 +257,14 @@ The top's sign-off configuration lists them, 80 bumps (240 points) for
 
 Inside the block, each slice is fed where the top's M6 straps cross the
 slice's M5 straps of the same net and the top's via stacks land. The
-slice's sign-off configuration lists these points, 320 for ``VDD`` and 352
-for ``VSS``, generated from the grids of runs s8 and t5. The rows of slices
-are exactly twelve mesh pitches apart (120.96 um), so every placement gets
-the same points.
+slice's sign-off configuration lists these points, 352 for ``VDD`` and 384
+for ``VSS``, generated from the slice's grid of run s8 and the top's grid
+stage of run t10, which has the pair of M6 straps across each slice's
+middle. The rows of slices are exactly twelve mesh pitches apart
+(120.96 um), so every placement gets the same points. Sign-off's drop
+analysis of the top takes each slice's current out of every slice M5 strap
+at the strap's middle, so the pair across the middle carries most of it
+(run t10).
 
 The static drop limit of 3% of the supply is shared as 1% inside each slice
 and 2% at the top, because the two drops add.

@@ -389,3 +389,30 @@ after detailed routing the figures are on extracted parasitics.
      -
      - met at both corners in both modes
      - `f6 <f6.rst>`_
+   * - ``s11``
+     - slice, 7aed70a ECO alone on the route of ``r1``, 6 threads
+     - ECO stopped in its detailed route
+     - +17.4 (before the route)
+     - 0
+     - 
+     - 34 router markers after 9 iterations, at one SRAM corner
+     - 
+     - `s11 <s11.rst>`_
+   * - ``s12``
+     - slice, ECO with the untouched nets' wires kept, on the route of ``r1``
+     - ECO stopped in the router's first pass
+     - 
+     - 
+     - 
+     - 1.4 million markers in the first pass
+     - 
+     - `s11 <s11.rst>`_
+   * - ``t10``
+     - top, 7aed70a grid stage and ECO alone on the databases of ``t9``
+     - grid stage; ECO to extraction
+     - +11.9 (after the ECO)
+     - 0
+     - -16.1 (SS), -2.4 (FF)
+     - 0 (0 router markers)
+     - drop of the slices 1.67% (VDD), 1.46% (VSS); 1 slew pin
+     - `t10 <t10.rst>`_

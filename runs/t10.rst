@@ -63,3 +63,58 @@ slice's own sign-off configuration come from the same grid stage
 (``scripts/power_sources.tcl``): each slice M5 strap gains a feed point at
 56.37 um, the new VDD strap, and its VSS straps one at 57.57 um. The bumps
 of the top's configuration are unchanged.
+
+The top's ECO on the route of t9
+--------------------------------
+
+The ECO stage of commit 7aed70a but with a hold margin of 5 ps (first try),
+with the repair on placement
+estimates for the nets it changes and a 20% margin under the slew and
+capacitance limits (as in the slice's ``s11``), was run alone (openroad at 6 threads) on the routed database of
+``t9``, with the views that ``t9`` used:
+
+.. code-block:: text
+
+   eco_before: ss WNS 13.4 ps, TNS 0.0 ps, worst hold slack -31.6 ps
+   eco_before: ff WNS 161.7 ps, TNS 0.0 ps, worst hold slack -50.0 ps
+   eco_before: 240 slew, 0 capacitance, 0 fanout violations
+   repair_design: 130 slew and 1 capacitance violations found (with the
+                  margin), 93 cells resized, 136 buffers in 99 nets
+                  (t9: 69 found, 34 resized, 84 buffers)
+   hold repair: from -50.0 ps to +5.7 ps by its own view, 11 buffers
+   eco: 240 instances changed or added, 461 nets with new guides
+   eco: 0 DRC markers
+   eco_after: ss WNS 11.9 ps, TNS 0.0 ps, worst hold slack -16.1 ps
+   eco_after: ff WNS 161.5 ps, TNS 0.0 ps, worst hold slack -2.4 ps
+   eco_after: 1 slew, 0 capacitance, 0 fanout violations
+
+Slew fell from 13 pins after the ECO of ``t9`` to one (``_38682_/A1`` at
+327 ps). Hold broke instead: OpenSTA on the stage's database and
+extraction gives -10.8 ps at SS on ``scan_in[39]`` into ``u_slice4``,
+whose input buffer ``input675`` (BUFx3, 29.1 fF, 297 ps at the slice pin)
+the repair had changed, against the slice view's hold time of 130 ps. The
+hold repair had judged that net by its placement estimate, which was
+21.8 ps kinder than the new route's extraction.
+
+Second try: commit 7aed70a as committed, with a hold margin of 25 ps for
+that gap. It was a mistake:
+
+.. code-block:: text
+
+   hold repair: 3,773 endpoints with hold violations by the margin, most
+                of them scan inputs (SI pins) of the spine
+   eco: 3983 instances changed or added, 7911 nets with new guides
+   eco: 0 DRC markers
+   eco_after: ss WNS -141.8 ps, TNS -388.2 ps, worst hold slack 6.9 ps
+   eco_after: ff WNS 107.3 ps, TNS 0.0 ps, worst hold slack 10.9 ps
+   eco_after: 15 slew, 0 capacitance, 0 fanout violations
+
+The margin put most of the spine's scan inputs under repair, the new
+cells and routes took setup at SS to -141.8 ps, and 15 scan-enable pins of
+``u_response.gen_slice[3]`` ended over the slew limit (at most 328.8 ps).
+
+Third try, the stage as committed after 7aed70a: the hold margin is 5 ps
+again, and a second round runs when the first round's extraction shows a
+hold, slew or capacitance violation. It repairs on that extraction, where
+every net that the first round made is extracted, legalises, and routes
+again. Its figures follow below once it has run.

@@ -70,125 +70,152 @@ proc net_terms {net} {
     }
     return [lsort $terms]
 }
-set before_insts {}
-foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [instance_state $inst]
-}
-set before_nets {}
-foreach net [$block getNets] {
-    dict set before_nets [$net getName] [net_terms $net]
-}
-
-# Only new and resized cells may move during legalisation.
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
-global_route -start_incremental
-# The SDC holds scan_en and test_mode at 0, and repair_design leaves such
-# nets alone, so they are freed for it as at placement.
-foreach port {scan_en test_mode} {
-    unset_case_analysis [get_ports $port]
-}
-# Placement estimates of the new nets leave out the detours of routing, so
-# the repair aims 20% under the slew and capacitance limits on the nets
-# that it changes.
-repair_design -slew_margin 20 -cap_margin 20
-foreach port {scan_en test_mode} {
-    set_case_analysis 0 [get_ports $port]
-}
-repair_timing -setup -setup_margin 5 -max_passes 2 -max_iterations 100 -verbose
-# As in the clock tree stage, HB4xp67 may serve for hold.
-set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
-unset_dont_use $hold_cells
+# Rounds
 # The hold repair judges the nets that repair_design changed by their
-# placement estimates. In run t10 it ended at +5.7 ps by them, and the new
-# route's extraction gave -16.1 ps at SS on scan_in[39] into u_slice4,
-# whose input buffer repair_design had made stronger: the estimate of a
-# long wire on the upper layers is slower than its extraction. The margin
-# covers that gap of 21.8 ps.
-repair_timing -hold -hold_margin 25 -max_buffer_percent 20 -verbose
-set_dont_use $hold_cells
-
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_insts $name]
-            && [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-legalize
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Nets whose pins changed, moved or were resized, counted for the log.
-set changed_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
-        dict set changed_insts $name 1
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_terms $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-                set touched 1
-                break
+# placement estimates. In run t10 (round one alone) it ended at +5.7 ps by
+# them, and the new route's extraction gave -16.1 ps at SS on scan_in[39]
+# into u_slice4, whose input buffer repair_design had made stronger. A hold
+# margin of 25 ps for that gap (second try of t10) put 3,773 endpoints,
+# most of them scan inputs, under repair and took setup at SS to
+# -141.8 ps. A second round instead repairs what the first round's route
+# left, on that route's extraction, where every net the first round made is
+# extracted, and routes again. It runs only when the first round's
+# extraction shows a hold, slew or capacitance violation.
+for {set round 1} {$round <= 2} {incr round} {
+    if {$round == 2} {
+        if {[worst ss min] >= 0 && [worst ff min] >= 0 && [sta::max_slew_violation_count] == 0
+                && [sta::max_capacitance_violation_count] == 0} {
+            break
+        }
+        puts "eco: a second round for what the first left"
+        # The round's placement estimates serve the nets that it changes;
+        # every other net keeps the first round's extraction.
+        estimate_parasitics -placement
+        foreach corner {ss ff} {
+            read_spef -corner $corner $build/eco_after.spef
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
             }
         }
     }
-    incr rerouted $touched
-}
-# detailed_route reads the wires that stay as its own first try and lays
-# new ones over them: on the top of t4, keeping the untouched nets' wires
-# gave 1.45 million markers after the first iteration. Every signal wire
-# therefore goes, and the router starts again from the global route's
-# guides, which the incremental global route has updated for the touched
-# nets.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set before_insts {}
+    foreach inst [$block getInsts] {
+        dict set before_insts [$inst getName] [instance_state $inst]
     }
-}
-puts [format "eco: %d instances changed or added, %d nets with new guides" \
-    [dict size $changed_insts] $rerouted]
-global_route -end_incremental
+    set before_nets {}
+    foreach net [$block getNets] {
+        dict set before_nets [$net getName] [net_terms $net]
+    }
 
-check_placement -verbose
-global_connect
-check_layout
+    # Only new and resized cells may move during legalisation.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
 
-set drc_file $report_dir/eco_drc.rpt
-file delete $drc_file
-detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
-if {![file exists $drc_file]} {
-    error "the router wrote no DRC report"
-}
-set channel [open $drc_file]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "eco: $markers DRC markers"
-if {![design_is_routed]} {
-    error "the design has unrouted nets"
-}
-check_antennas -report_file $report_dir/eco_antennas.txt
+    global_route -start_incremental
+    # The SDC holds scan_en and test_mode at 0, and repair_design leaves such
+    # nets alone, so they are freed for it as at placement.
+    foreach port {scan_en test_mode} {
+        unset_case_analysis [get_ports $port]
+    }
+    # Placement estimates of the new nets leave out the detours of routing, so
+    # the repair aims 20% under the slew and capacitance limits on the nets
+    # that it changes.
+    repair_design -slew_margin 20 -cap_margin 20
+    foreach port {scan_en test_mode} {
+        set_case_analysis 0 [get_ports $port]
+    }
+    repair_timing -setup -setup_margin 5 -max_passes 2 -max_iterations 100 -verbose
+    # As in the clock tree stage, HB4xp67 may serve for hold.
+    set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
+    set_dont_use $hold_cells
 
-# Written ahead of extraction, which drops the router's patches
-write_stage 9_eco
-read_extracted eco_after
-report_corners eco_after
-puts [format "eco_after: %d slew, %d capacitance, %d fanout violations" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_insts $name]
+                && [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    legalize
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Nets whose pins changed, moved or were resized, counted for the log.
+    set changed_insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
+            dict set changed_insts $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_terms $net]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        incr rerouted $touched
+    }
+    # detailed_route reads the wires that stay as its own first try and lays
+    # new ones over them: on the top of t4, keeping the untouched nets' wires
+    # gave 1.45 million markers after the first iteration. Every signal wire
+    # therefore goes, and the router starts again from the global route's
+    # guides, which the incremental global route has updated for the touched
+    # nets.
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts [format "eco: %d instances changed or added, %d nets with new guides" \
+        [dict size $changed_insts] $rerouted]
+    global_route -end_incremental
+
+    check_placement -verbose
+    global_connect
+    check_layout
+
+    set drc_file $report_dir/eco_drc.rpt
+    file delete $drc_file
+    detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+    if {![file exists $drc_file]} {
+        error "the router wrote no DRC report"
+    }
+    set channel [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "eco: $markers DRC markers"
+    if {![design_is_routed]} {
+        error "the design has unrouted nets"
+    }
+    check_antennas -report_file $report_dir/eco_antennas.txt
+
+    # Written ahead of extraction, which drops the router's patches
+    write_stage 9_eco
+    set after_name [expr {$round == 1 ? "eco_after" : "eco_after2"}]
+    read_extracted $after_name
+    report_corners $after_name
+    puts [format "$after_name: %d slew, %d capacitance, %d fanout violations" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+}
+

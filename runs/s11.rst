@@ -1,0 +1,50 @@
+Slice run s11: the ECO's repair on placement estimates, all wires laid again
+============================================================================
+
+Run ``s11`` ran the slice's ECO stage of commit 7aed70a alone (openroad at
+6 threads) on the routed database of release run ``r1`` (the copy that
+``s10`` used). It was stopped during the detailed route, so it has no
+figures after the route.
+
+The repair now reads placement estimates before the extraction, so that
+the nets it makes or changes are judged by their estimated wires and the
+rest by their extraction, and it aims 20% under the slew and capacitance
+limits. In ``s10`` it judged new nets by wire-load models (EST-0027).
+
+.. code-block:: text
+
+   eco_before: ss WNS 17.4 ps, TNS 0.0 ps, worst hold slack 7.7 ps
+   eco_before: ff WNS 198.8 ps, TNS 0.0 ps, worst hold slack -2.9 ps
+   eco_before: 250 slew, 0 capacitance, 0 fanout violations
+   repair_design: 179 slew violations found (with the margin), 13 cells
+                  resized, 107 buffers in 177 nets (s10: 43, 2, 23)
+   eco: after repair_design ss WNS 17.4 ps
+   eco: 136 instances changed or added, 273 nets touched
+
+The first lines match ``s10``, so the extraction still times every
+untouched net. The route, with every wire laid again on kept guides as in
+``s10``, went from 15,428 markers after the first iteration to 34 after the
+ninth, 4 to 9 minutes an iteration, all of them in a box of about 9 by 6
+um at the north-east corner of SRAM ``u_half_high.g_word[0]`` (x 101 to
+110 um, y 86 to 92 um), where ``s10`` ended stuck on four. It was stopped
+there, since the same stage with the untouched nets' wires kept (run
+``s12``) was the better try.
+
+Run s12: the untouched nets' wires kept
+---------------------------------------
+
+Run ``s12`` was the same stage on the same database with one change: only
+the touched and new nets lost their wires, and every other net kept its
+wires and its guides. The repair gave the same figures as ``s11``. The
+router's first pass did not take the kept wires as routed: it laid the nets
+again over them and counted 628,563 markers at 30% of the pass and
+1,402,823 at 80%, as the stage's comment had recorded for the top of
+``t4``. It was stopped there, and the change was not committed.
+
+The markers of ``s11`` name the ECO's own new nets (``net5005``,
+``net5042``, ``net5054``, ``net5056``, ``net5068``, ``net5070``) beside
+older ones: the repair put buffers into the crowded corner, where the
+router of ``s10`` had already been stuck without them. This is the third
+and fourth try at that corner after the two of ``s10``, and the release
+run on commit 7aed70a (``r3``) carries the ECO of ``s11`` with up to two
+rounds of the nets near any leftover marker.
