@@ -117,4 +117,24 @@ Third try, the stage as committed after 7aed70a: the hold margin is 5 ps
 again, and a second round runs when the first round's extraction shows a
 hold, slew or capacitance violation. It repairs on that extraction, where
 every net that the first round made is extracted, legalises, and routes
-again. Its figures follow below once it has run.
+again (openroad at 6 threads, same database and views):
+
+.. code-block:: text
+
+   round 1: as the first try, ending at eco_after: ss +11.9 ps setup,
+            -16.1 ps hold; ff -2.4 ps hold; 1 slew pin; 0 markers
+   eco: a second round for what the first left
+   eco: 24 instances changed or added, 44 nets with new guides
+   eco: 0 DRC markers
+   eco_after2: ss WNS 8.1 ps, TNS 0.0 ps, worst hold slack 6.7 ps
+   eco_after2: ff WNS 158.5 ps, TNS 0.0 ps, worst hold slack -0.3 ps
+   eco_after2: 0 slew, 0 capacitance, 0 fanout violations
+
+Slew and capacitance are clean and setup holds; hold at FF ends at
+-0.3 ps by the stage's own report. A separate OpenSTA session on the
+stage's database and the second extraction gives +2.0 ps at FF for the
+worst path (``scan_in[47]`` through ``hold3044`` and ``input683`` into
+``u_slice5``, against the slice view's hold time of 86.2 ps), so the two
+reports differ by 2.3 ps and neither is sign-off's. The stage took about
+an hour at 6 threads beside the release run. This is the ECO that the
+release run ``r3`` carries.

@@ -1,0 +1,68 @@
+Release run r3: `make signoff` from a clean checkout
+=====================================================
+
+Run ``r3`` is ``make signoff`` on a clean clone of commit 7aed70a with an
+empty ``build/``, started at 19:42:55 UTC on 2026-12-21 at the script's
+pinned thread counts (layout at 8 threads, sign-off at ``-j 6``, checks at
+4). Run ``r2``, the same on commit 3a9949d, had been started at 18:57 and
+was stopped by hand at 19:13 in the slice's global route, when the causes
+of the top's drop and slew (run ``t10``) had been found; nothing of it is
+used.
+
+One change was made to the running clone, and it is stated here in full:
+at 20:30:25, while the slice's detailed route was running and before any
+stage of the top had started, the clone was fast-forwarded from 7aed70a to
+aa331f7. The two commits differ in the top's ECO script
+(``flow/scripts/top_eco.tcl``), the log filter of its make rule
+(``flow/top.mk``) and documents. No stage that had run or was running
+reads those files, and the slice's stages read none of them, so every
+stage ran as a clean run of aa331f7 would run it. The file
+``build/signoff_steps/commit`` names 7aed70a, since the script wrote it at
+the start. The reason: the second try of run ``t10`` showed that the top
+ECO of 7aed70a (hold margin 25 ps) took setup at SS to -141.8 ps, and a
+restart would have cost the hour that the slice had run.
+
+Steps
+-----
+
+.. code-block:: text
+
+   start slice_layout 19:42:55
+   PASS  slice_layout (7043 s)
+   start slice_signoff 21:40:18
+   start top_layout 21:40:18
+
+The slice
+---------
+
+Synthesis gave 27,766 cells (9,468.6 um2 before placement), as in ``r1``,
+and the stages up to the detailed route repeat ``r1``: global route +41.6
+ps at SS, and 0 markers after the route.
+
+.. code-block:: text
+
+   eco_before: ss WNS 17.4 ps, TNS 0.0 ps, worst hold slack 7.7 ps
+   eco_before: ff WNS 198.8 ps, TNS 0.0 ps, worst hold slack -2.9 ps
+   eco_before: 250 slew, 0 capacitance, 0 fanout violations
+   eco: 136 instances changed or added, 273 nets touched
+   eco: 32641 untouched nets keep the guides of the global route stage
+   eco: 3 DRC markers
+   eco: marker round 1, 95 nets routed again on their guides, 8 DRC markers
+   eco: marker round 1 left more markers than it started with (3)
+   eco: 8 DRC markers at the end
+   eco_after: ss WNS 10.7 ps, TNS 0.0 ps, worst hold slack 25.8 ps
+   eco_after: ff WNS 198.7 ps, TNS 0.0 ps, worst hold slack 3.1 ps
+   eco_after: 93 slew, 0 capacitance, 0 fanout violations
+   vt: 0 cells to SLVT for setup, 0 cells slower for hold
+   final: ss insertion at 5314 registers min 208.9 max 258.5 mean 233.1 ps, spread 49.6 ps
+   final: ff insertion at 5314 registers min 143.9 max 177.1 mean 158.7 ps, spread 33.3 ps
+   final: worst clock slew at a register 65.7 ps
+   final: ss WNS 10.7 ps, TNS 0.0 ps, worst hold slack 25.8 ps
+   final: ff WNS 196.5 ps, TNS 0.0 ps, worst hold slack 3.1 ps
+   final: 32333 cells without taps or fill, cell area 4878.5 um2
+
+The ECO's repair on placement estimates took the slew pins from 250 to 93
+(``s10``: 162). The route of all nets on kept guides ended at 3 markers
+at the north-east corner of SRAM ``u_half_high.g_word[0]``, and the
+marker round made it 8; the round is taken out of the stage after this
+run. The ECO took about an hour of the slice's 117 minutes.
