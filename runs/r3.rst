@@ -66,3 +66,49 @@ The ECO's repair on placement estimates took the slew pins from 250 to 93
 at the north-east corner of SRAM ``u_half_high.g_word[0]``, and the
 marker round made it 8; the round is taken out of the stage after this
 run. The ECO took about an hour of the slice's 117 minutes.
+
+The slice's sign-off
+--------------------
+
+The step ``slice_signoff`` (``signoff run signoff/lamar_sf_slice.toml
+-j 6``, 751 s) ended ``SIGNOFF FAIL lamar_sf_slice``: 25 checks passed,
+among them slack, rtl, drc, ir, equiv, gatesim, bench, coverage and
+power; routing and electrical were open on their pending rows, and lvs
+failed only because its pending row (the short of ``s10``) found nothing
+to cover: this route has no short between nets.
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row lamar_sf_slice:lvs: remove the row
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 93 pins over; worst _29583_/A2 0.4234 ns (at most 0.32)
+           fail slew/func/TT: 73 pins over; worst _29583_/A2 0.4211 ns (at most 0.32)
+           fail slew/func/FF: 62 pins over; worst _29583_/A2 0.4332 ns (at most 0.32)
+   OPEN  routing      5 of 9 items passed
+           fail rules/Lef58SpacingEndOfLine/M4: 1 ...: inst:u_half_high.g_word[0].u_sram.u_macro and net5055 at 101.834 85.788 um
+           fail rules/Metal_Spacing/M2: 1 ...: inst:u_half_high.g_word[0].u_sram.u_macro and net5011 at 101.832 86.085 um
+           fail rules/Metal_Spacing/M4: 2 ...: _19247_ and inst:u_half_high.g_word[0].u_sram.u_macro at 101.858 85.404 um, ...
+           fail rules/Short/M4: 1 ...: _18992_ and inst:u_half_high.g_word[0].u_sram.u_macro at 101.786 86.160 um
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   figures: synth_cells=27762 die_area_um2=19393 core_area_um2=18421 cell_area_um2=4878.5
+            wire_length_um=3.0826e+05 power_mw=28.15 period_ns=1.111 setup_slack_ns=0.010712
+            hold_slack_ns=0.003085 timed_endpoints=22930
+
+With the slice's pending rows rewritten for this run (commit 637375f: the
+lvs row out, routing and electrical with this run's figures), the clone
+was fast-forwarded to 637375f at 21:53:17 (pending rows and documents
+only) and the slice's sign-off ran again into the same folder with
+``--record``, before the top's sign-off step, which reads that folder for
+its levels check:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  routing      5 of 9 items passed
+   SIGNOFF OPEN lamar_sf_slice (not signed off): 25 passed; open: routing, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are the slice's rows of ``runs/signoff.csv``.
