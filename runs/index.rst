@@ -416,3 +416,30 @@ after detailed routing the figures are on extracted parasitics.
      - 0 (0 router markers)
      - drop of the slices 1.67% (VDD), 1.46% (VSS); 1 slew pin
      - `t10 <t10.rst>`_
+   * - ``r3``
+     - both, 7aed70a, fast-forwarded to aa331f7 before the top's stages, ``make signoff`` from a clean clone
+     - every step: both levels to GDS, sign-off of both, views, flat timing, own checks
+     - +10.7 (slice), +4.5 (top)
+     - 0
+     - +3.1 (FF, slice), +4.8 (FF, top)
+     - 0; slice 8 router markers after the marker round, top 0
+     - 32,333, 4,879 (slice); 25,677, 3,731 (spine)
+     - `r3 <r3.rst>`_
+   * - ``slice_r3``
+     - slice, ``r3``
+     - whole sign-off, then again with ``--record`` and rewritten rows
+     - met
+     - 0
+     - met
+     -
+     - routing (5 markers) and electrical (93 slew pins) open; lvs, drc, ir, rtl, slack pass
+     - `r3 <r3.rst>`_
+   * - ``s13``
+     - slice, ECO with a second round, on the route of ``r1``
+     - ECO, second round stopped in its route
+     - +11.0
+     - 0
+     - +25.7 (SS), +3.2 (FF)
+     - 3 router markers
+     - second round left the 93 slew pins
+     - `s11 <s11.rst>`_

@@ -112,3 +112,57 @@ its levels check:
    SIGNOFF OPEN lamar_sf_slice (not signed off): 25 passed; open: routing, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Its figures are the slice's rows of ``runs/signoff.csv``.
+
+The top
+-------
+
+The top's layout (``make top-gds THREADS=8`` on the routed slice's views)
+took 43 minutes, with the M6 pair across each slice's middle in the grid
+stage and the ECO of aa331f7, whose second round did not run, since the
+first left no violation.
+
+.. code-block:: text
+
+   slice middle straps: in place on all 4 slice rows
+   cts_tree: ss socket port registers 78, insertion min 282.3 max 291.5 mean 289.2 ps
+   cts: ss WNS 23.0 ps, TNS 0.0 ps, worst hold slack 27.9 ps
+   grt: ss WNS 18.8 ps, TNS 0.0 ps, worst hold slack 24.3 ps
+   route: 0 DRC markers
+   eco_before: ss WNS 9.9 ps, TNS 0.0 ps, worst hold slack -27.5 ps
+   eco_before: ff WNS 155.1 ps, TNS 0.0 ps, worst hold slack -23.4 ps
+   eco_before: 229 slew, 0 capacitance, 0 fanout violations
+   eco: 249 instances changed or added, 481 nets with new guides
+   eco: 0 DRC markers
+   eco_after: ss WNS 5.6 ps, TNS 0.0 ps, worst hold slack 19.7 ps
+   eco_after: ff WNS 153.7 ps, TNS 0.0 ps, worst hold slack 4.8 ps
+   eco_after: 0 slew, 0 capacitance, 0 fanout violations
+   final: ss spine registers 4285, insertion min 289.1 max 378.5 mean 337.8 ps
+   final: ss socket port registers 78, insertion min 289.1 max 300.8 mean 297.8 ps
+   final: ss slice registers by their views min 536.0 max 562.4 ps
+   final: ff slice registers by their views min 355.0 max 414.1 ps
+   final: worst clock slew at a register 46.7 ps
+   final: ss WNS 4.5 ps, TNS 0.0 ps, worst hold slack 20.5 ps
+   final: ff WNS 152.5 ps, TNS 0.0 ps, worst hold slack 4.8 ps
+   final: 25677 cells without slices, taps or fill, cell area 3730.5 um2
+
+The slices' registers land 198.2 to 224.6 ps after the spine's mean at SS
+and 105.1 to 164.2 ps after it at FF, the southern rows latest.
+
+Flat timing
+-----------
+
+``make flat-timing`` (``scripts/flat_timing.tcl``) on the final netlists
+and SPEF of both levels of this run, all eight slices in place, 873 s at
+4 threads; every net annotated (0 unannotated in each session):
+
+.. code-block:: text
+
+   ss func  setup_wns       4.0 setup_tns  0.0 hold_wns  25.3 hold_tns 0.0 boundary_setup   32.6 boundary_hold 43.4 MET
+   ss shift setup_wns     405.6 setup_tns  0.0 hold_wns  25.3 hold_tns 0.0 boundary_setup 5032.6 boundary_hold 43.4 MET
+   ff func  setup_wns     153.0 setup_tns  0.0 hold_wns   3.1 hold_tns 0.0 boundary_setup  300.9 boundary_hold  5.6 MET
+   ff shift setup_wns     754.1 setup_tns  0.0 hold_wns   3.1 hold_tns 0.0 boundary_setup 5303.6 boundary_hold  5.6 MET
+
+The closest boundary paths: at SS, ``u_slice6`` out to ``scan_out[54]``
+(32.6 ps of setup); at FF, ``scan_in[43]`` into ``u_slice4`` (5.6 ps of
+hold) and ``clu6_upd_data[15]`` into ``u_slice6`` (6.0 ps). This is the
+first flat run on a slice and a top that one flow run built together.

@@ -48,3 +48,33 @@ router of ``s10`` had already been stuck without them. This is the third
 and fourth try at that corner after the two of ``s10``, and the release
 run on commit 7aed70a (``r3``) carries the ECO of ``s11`` with up to two
 rounds of the nets near any leftover marker.
+
+Run s13: a second repair round on the first round's extraction
+--------------------------------------------------------------
+
+Run ``s13`` was the stage of commit 7aed70a without the marker round and
+with a second round, as the top's ECO has it, on the same database at 6
+threads (not committed). Its first round repeated ``r3``'s before the
+marker round, which shows what the stage gives without it:
+
+.. code-block:: text
+
+   eco: 3 DRC markers
+   eco_after: ss WNS 11.0 ps, TNS 0.0 ps, worst hold slack 25.7 ps
+   eco_after: ff WNS 198.8 ps, TNS 0.0 ps, worst hold slack 3.2 ps
+   eco_after: 93 slew, 0 capacitance, 0 fanout violations
+   eco: a second round for what the first left
+   repair_design: 93 slew violations found, 4 buffers inserted in 93 nets, 0 resized
+   eco: after repair_design ss WNS 11.0 ps, 93 slew violations by the repair's parasitics
+   eco: 13 instances changed or added, 26 nets touched
+
+On the first round's extraction the repair found the 93 pins and left
+them: repair_design chooses its buffers by the nets' Steiner estimates,
+and these nets are routed much longer than their Steiner trees (for
+example ``net2296``, a BUFx5 driving 24 loads, whose pin ``_29583_/A2`` is
+the worst at 423 ps). The run was stopped in the second round's route,
+which could not change the figure. The marker round is out of the stage
+since; the second round was not committed. Not yet tried: a repair whose
+wire estimate is scaled to the strip's routed lengths, or a scripted
+upsizing of the drivers of the nets that the extraction shows over the
+limit.

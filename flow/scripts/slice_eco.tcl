@@ -233,64 +233,10 @@ set marker_boxes [read_markers $drc_file]
 set markers [llength $marker_boxes]
 puts "eco: $markers DRC markers"
 
-# The router can end stuck on a few markers (run s10: four at the north-east
-# corner of SRAM u_half_high.g_word[0] from the 5th iteration to the 30th).
-# Routing the marker nets alone again left them as they were, and new guides
-# for the 285 nets within 2 um did not converge in six iterations. Here every
-# net with a guide within 1 um of a marker loses its wires but keeps its
-# guides, and the router lays them again around the wires that stay. At most
-# two rounds, and a round that does not lower the count ends them.
-set dbu [$block getDbUnitsPerMicron]
-for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-    set windows {}
-    foreach box $marker_boxes {
-        lassign $box x0 y0 x1 y1
-        lappend windows [list [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
-            [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]]
-    }
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set near 0
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            foreach window $windows {
-                lassign $window wx0 wy0 wx1 wy1
-                if {[$box xMin] <= $wx1 && [$box xMax] >= $wx0 && [$box yMin] <= $wy1 && [$box yMax] >= $wy0} {
-                    set near 1
-                    break
-                }
-            }
-            if {$near} {
-                break
-            }
-        }
-        if {$near} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    set round_file $report_dir/eco_drc_round$round.rpt
-    file delete $round_file
-    detailed_route -output_drc $round_file -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
-    if {![file exists $round_file]} {
-        error "the router wrote no DRC report"
-    }
-    set round_boxes [read_markers $round_file]
-    puts "eco: marker round $round, $cleared nets routed again on their guides, [llength $round_boxes] DRC markers"
-    if {[llength $round_boxes] >= $markers} {
-        if {[llength $round_boxes] > $markers} {
-            puts "eco: marker round $round left more markers than it started with ($markers)"
-        }
-        set markers [llength $round_boxes]
-        break
-    }
-    set marker_boxes $round_boxes
-    set markers [llength $round_boxes]
-}
-puts "eco: $markers DRC markers at the end"
+# Markers that the router leaves stay for sign-off's routing check. A round
+# that routed the 95 nets within 1 um of the three markers of release run
+# r3 again on their guides, with every other wire kept, ended at 8 markers,
+# and was taken out (runs/r3.rst).
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
