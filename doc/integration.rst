@@ -450,23 +450,19 @@ integration:
 
 - The SRAM model is typical only. Every timing figure that passes through
   an SRAM is an estimate, at every corner, and so is the SRAMs' power.
-- The top of run t9 was built and balanced on the views of the slice of
-  release run r1, whose ECO gave new guides to every net (-47.5 ps inside
-  the slice at SS). The slice of the committed flow is that of run s10,
-  whose views were not built; the flat run f7 pairs the s10 slice with the
-  t9 top and meets timing, but no single flow run has built that pair.
-- The slice of s10 has four router markers, one a short, so its GDS is not
-  clean, and the top's drop misses its 2% share (top_t9).
-- The rows cut at the SRAM corners are in no routed slice yet.
-- ``make views`` has not been run on t9: its views are those of s9 and t7.
-- The views contain no abstract or Liberty model of the whole block.
+- The slice of release run r3 has five markers at the north-east corner
+  of SRAM ``u_half_high.g_word[0]``, one of them an M4 short of a wire
+  with the SRAM's own shapes, and 93 pins over the slew limit at SS, so
+  its own sign-off is open and its GDS is not clean (slice_r3). The top's
+  levels check stays open with it.
+- The views are those of r3 (``make views`` in that run). They contain no
+  abstract or Liberty model of the whole block.
 
 Figures and their runs
 ----------------------
 
-The figures below change with each closure run. Each is given with the run
-that measured it, and "without ECO" marks a layout that was extracted
-without its ECO stage.
+Every figure below is from release run r3 (``make signoff`` on a clean
+clone, runs/r3.rst) unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -475,66 +471,68 @@ without its ECO stage.
      - Value
      - Run
    * - slice setup at SS
-     - +16.1 ps; sign-off finds no setup or hold miss at any corner
-     - s10 after its ECO and Vt stages (whole sign-off slice_s10)
+     - +10.7 ps; sign-off's slack check passes at every corner
+     - r3 (slice_r3)
    * - slice hold
-     - +26.3 ps at SS, +2.3 ps at FF
-     - s10 (slice_s10)
-   * - slice router markers, shorts, DRC
-     - 4 markers at the north-east corner of SRAM
-       ``u_half_high.g_word[0]``, one of them a short between the SRAM's
-       clock net and a repeater's net; no DRC error in 44 of 216 windows
-     - s10 (slice_s10)
+     - +25.8 ps at SS, +3.1 ps at FF
+     - r3 (slice_r3)
+   * - slice markers, shorts, DRC
+     - 5 markers at the north-east corner of SRAM ``u_half_high.g_word[0]``,
+       one an M4 short of a wire with the SRAM; lvs and drc pass
+     - slice_r3
+   * - slice slew
+     - 93 pins over 320 ps at SS (worst 423 ps), 73 at TT, 62 at FF
+     - slice_r3
    * - slice hold chains
      - 2,617 SLVT ``BUFx2`` cells at 130 inputs, 509 loads tapped
-     - r1 (and s10, which shares its route)
+     - r3
    * - slice clock insertion at its registers
-     - mean 233.5 ps (210.3 to 256.8) at SS, mean 159.0 ps (145.3 to
-       177.7) at FF, against the plan's 150 ps
-     - s10
+     - mean 233.1 ps (208.9 to 258.5) at SS, mean 158.7 ps (143.9 to
+       177.1) at FF, against the plan's 150 ps
+     - r3
    * - slice clock slew
-     - 66.1 ps worst at a register at SS in the flow's report
-     - s10
+     - 65.7 ps worst at a register at SS in the flow's report
+     - r3
    * - top setup at SS
-     - +9.4 ps; sign-off finds no setup or hold miss at any corner
-     - t9 after its ECO (top_t9)
+     - +4.5 ps; sign-off's slack check passes at every corner
+     - r3
    * - top hold
-     - +19.6 ps at SS, +4.9 ps at FF
-     - t9 (top_t9)
-   * - top router markers
-     - 0
-     - t9
+     - +20.5 ps at SS, +4.8 ps at FF
+     - r3
+   * - top markers and slew
+     - 0 markers; no pin over the slew limit
+     - r3
    * - socket port registers, clock insertion
-     - mean 302.4 ps (294.3 to 305.1) at SS, mean 227.9 ps (222.0 to
-       230.4) at FF; 33.8 and 19.7 ps before the spine's mean, within the
+     - mean 297.8 ps (289.1 to 300.8) at SS, mean 224.3 ps (217.9 to
+       227.8) at FF; 40.0 and 25.6 ps before the spine's mean, within the
        window of the clocks check
-     - t9 (top_t9)
+     - r3
    * - spine registers, clock insertion
-     - mean 336.2 ps (294.3 to 353.8) at SS, mean 247.6 ps at FF
-     - t9
+     - mean 337.8 ps (289.1 to 378.5) at SS, mean 249.9 ps at FF
+     - r3
    * - slice registers after the spine's, by their mean
-     - 191 to 215 ps at SS, 104 to 162 ps at FF; the southern rows are
-       past the budgets' 150 ps at FF
-     - t9, on the views of the r1 slice
+     - 198.2 to 224.6 ps at SS, 105.1 to 164.2 ps at FF; the southern rows
+       are past the budgets' 150 ps at FF
+     - r3
    * - paths across the slice boundary
      - flat, all eight places, extracted parasitics of both levels: met at
-       SS and FF in both modes; closest setup 39.7 ps at SS, closest hold
-       5.5 ps at FF
-     - f7 (slice of s10 in the top of t9)
+       SS and FF in both modes; closest setup 32.6 ps at SS, closest hold
+       5.6 ps at FF
+     - r3 (flat timing)
    * - static drop
-     - within 1% in the slice; at the top 2.68% on VDD and 2.23% on VSS
-       against 2%
-     - slice_s10, top_t9
+     - slice 0.37% on VDD and 0.33% on VSS against 1%; top 1.68% on VDD and
+       1.47% on VSS against 2%
+     - slice_r3, r3
    * - power with the workload's activity
-     - 235 mW for the block in the top's drop analysis, each slice counted
-       at the 28.14 mW of its own run (12 mW of it the four SRAMs at an
-       assumed 3 mW each)
-     - top_t9, with the slice run of r1
+     - 235.0 mW for the block in the top's sign-off, each slice counted at the
+       28.15 mW of its own run (12 mW of it the four SRAMs at an assumed
+       3 mW each)
+     - r3
 
 The clock arrival at each slice's clock pin and at the slice's latest
 register (the pin's arrival plus the latest register in the slice's view),
-taken from the final stage's clock report of run t9 on the views of the r1
-slice. The offset is from the mean arrival at the spine's registers.
+taken from the final stage's clock report of r3. The offset is from the
+mean arrival at the spine's registers.
 
 .. list-table::
    :header-rows: 1
@@ -547,32 +545,31 @@ slice. The offset is from the mean arrival at the spine's registers.
      - The same at FF
    * - 0, 1
      - 0
-     - 280.8, 280.8 ps
-     - 176.6, 176.6 ps
-     - 191.4, 191.5 ps
-     - 103.6, 103.7 ps
+     - 281.0, 280.5 ps
+     - 176.9, 176.5 ps
+     - 198.6, 198.2 ps
+     - 105.5, 105.1 ps
    * - 2, 3
      - 1
-     - 283.1, 283.2 ps
-     - 194.9, 195.0 ps
-     - 193.7, 193.8 ps
-     - 122.0, 122.0 ps
+     - 283.2, 283.1 ps
+     - 195.2, 195.1 ps
+     - 200.9, 200.8 ps
+     - 123.8, 123.7 ps
    * - 4, 5
      - 2
-     - 304.3, 304.4 ps
-     - 223.3, 223.4 ps
-     - 215.0, 215.0 ps
-     - 150.4, 150.5 ps
+     - 307.0, 306.7 ps
+     - 225.9, 225.6 ps
+     - 224.6, 224.4 ps
+     - 154.4, 154.2 ps
    * - 6, 7
      - 3
-     - 303.7, 303.7 ps
-     - 234.7, 234.6 ps
-     - 214.4, 214.3 ps
-     - 161.7, 161.7 ps
+     - 304.6, 304.6 ps
+     - 235.6, 235.6 ps
+     - 222.2, 222.2 ps
+     - 164.2, 164.2 ps
 
 The worst slack of the functional paths that cross each slice's boundary,
-from flat timing run f7 (the slice of s10 in the top of t9, extracted
-parasitics of both levels):
+from the flat timing of r3 (extracted parasitics of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -582,18 +579,18 @@ parasitics of both levels):
      - Hold into it at FF
      - Hold out of it at FF
    * - 0, 1
-     - +100.6, +100.7 ps
-     - +32.9, +30.9 ps
-     - +98.4, +121.7 ps
+     - +82.7, +82.1 ps
+     - +33.4, +39.0 ps
+     - +104.9, +125.3 ps
    * - 2, 3
-     - +103.2, +102.9 ps
-     - +5.5, +6.7 ps
-     - +116.9, +132.7 ps
+     - +84.9, +84.6 ps
+     - +13.2, +26.9 ps
+     - +106.4, +125.1 ps
    * - 4, 5
-     - +122.7, +122.6 ps
-     - +17.6, +17.6 ps
-     - +153.1, +156.5 ps
+     - +106.7, +106.0 ps
+     - +5.6, +11.3 ps
+     - +152.4, +158.5 ps
    * - 6, 7
-     - +98.6, +122.1 ps
-     - +5.6, +5.7 ps
-     - +160.9, +171.7 ps
+     - +104.6, +104.1 ps
+     - +6.0, +6.0 ps
+     - +162.3, +171.9 ps

@@ -166,3 +166,52 @@ The closest boundary paths: at SS, ``u_slice6`` out to ``scan_out[54]``
 (32.6 ps of setup); at FF, ``scan_in[43]`` into ``u_slice4`` (5.6 ps of
 hold) and ``clu6_upd_data[15]`` into ``u_slice6`` (6.0 ps). This is the
 first flat run on a slice and a top that one flow run built together.
+
+The top's sign-off and the end of the run
+-----------------------------------------
+
+The step ``top_signoff`` (``signoff run signoff/lamar_sf.toml -j 6 -D
+slice_views=build/lamar_sf_slice/abstract_final``, 2842 s, drc 2839 s of
+it) read the slice's second run:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        33 of 33 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       0 of 1 items passed
+           fail lamar_sf_slice: build/signoff/lamar_sf_slice/report.json says OPEN
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN lamar_sf (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+   figures: synth_cells=22346 die_area_um2=1.9388e+05 cell_area_um2=3730.5 wire_length_um=4.0012e+05
+            power_mw=234.96 setup_slack_ns=0.004013 hold_slack_ns=0.00478 timed_endpoints=20890
+
+The drop is 1.68% on VDD and 1.47% on VSS (``top_t9``: 2.68% and 2.23%),
+with the slices counted at the power of their own run. The project's own
+checks, after the views:
+
+.. code-block:: text
+
+   PASS  views (107 s)            lef: 330 DEF pins, 330 LEF pins; liberty: worst input setup
+                                  -15.0 ps, hold +13.8 ps, output +1.1 ps against the netlist
+   PASS  flat_timing (873 s)
+   PASS  scan_shift (89 s)        every chain of both levels, 0 errors
+   PASS  four_state (3 s)
+   PASS  vt_share (4 s)           slice 19.4%, top 13.6%, all levels 18.9% SLVT
+   PASS  slice_floorplan (2 s)    starting utilization 54.66% by the check (target 54 +- 2)
+   PASS  top_floorplan (1 s)      channels 7.02 um
+   PASS  socket_insertion (26 s)  78 registers, 289.1 to 300.8 ps, mean 297.8 ps at SS
+   PASS  bench_netlist (264 s)    miss latency 11 cycles, 100 probes per 100, both resets
+   slice_signoff: SIGNOFF FAIL lamar_sf_slice (the first run, before its rows were rewritten)
+   top_signoff: SIGNOFF OPEN lamar_sf
+   signoff: 12 passed, 1 failed
+
+The script counts the first slice sign-off as its one failed step, since
+that run ended FAIL on the stale lvs row; ``make signoff`` therefore exited
+with an error. The run ended at 23:10:26, 3 hours 28 minutes after its
+start.
