@@ -215,3 +215,19 @@ The script counts the first slice sign-off as its one failed step, since
 that run ended FAIL on the stale lvs row; ``make signoff`` therefore exited
 with an error. The run ended at 23:10:26, 3 hours 28 minutes after its
 start.
+
+The top's sign-off with ``--record``
+------------------------------------
+
+After the run, the top's sign-off ran once more in the clone with
+``--record`` (``signoff run signoff/lamar_sf.toml -j 8 -D
+slice_views=build/lamar_sf_slice/abstract_final --record``, 00:04 UTC,
+drc 2119 s of it), so that the top's rows of ``runs/signoff.csv`` come from
+this run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       0 of 1 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lamar_sf (not signed off): 27 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record

@@ -124,8 +124,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on each level, the
 project's own checks (floorplan and scan targets, scan shift through every
 chain of the slice, the four-state reset simulation), and each of those own
-checks once on a bad input, where it must fail. It took 17 minutes on a
-clean clone of this machine.
+checks once on a bad input, where it must fail. It took 9 minutes on a
+clean clone of commit 24aca79 on this machine, beside a sign-off run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 at 8 threads), builds the hand-off views (`make views`), runs `signoff
