@@ -221,7 +221,7 @@ The top's sign-off with ``--record``
 
 After the run, the top's sign-off ran once more in the clone with
 ``--record`` (``signoff run signoff/lamar_sf.toml -j 8 -D
-slice_views=build/lamar_sf_slice/abstract_final --record``, 00:04 UTC,
+slice_views=build/lamar_sf_slice/abstract_final --record``, from 23:16 UTC,
 drc 2119 s of it), so that the top's rows of ``runs/signoff.csv`` come from
 this run:
 
