@@ -443,3 +443,12 @@ after detailed routing the figures are on extracted parasitics.
      - 3 router markers
      - second round left the 93 slew pins
      - `s11 <s11.rst>`_
+   * - ``s14``
+     - slice, ECO with the repair's wire estimate at 1.8 times, on the route of ``r1``
+     - ECO, in its detailed route when recorded
+     - +17.4 (before the route)
+     - 0
+     - 
+     - 
+     - repair leaves 7 slew pins by its own view (69 before); 277 cells changed
+     - `s11 <s11.rst>`_

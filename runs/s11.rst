@@ -78,3 +78,27 @@ since; the second round was not committed. Not yet tried: a repair whose
 wire estimate is scaled to the strip's routed lengths, or a scripted
 upsizing of the drivers of the nets that the extraction shows over the
 limit.
+
+Run s14: the repair's wire estimate scaled to the routed lengths
+----------------------------------------------------------------
+
+On the routed database, the nets that carry the worst slew pins have 1.5
+to 2.4 times the capacitance by extraction that the placement estimate
+gives them (OpenSTA, SS: ``net2296`` 43.6 against 27.9 fF, ``net1905``
+50.1 against 23.1 fF, ``net2127`` 38.5 against 16.3 fF; ``net1460``, a
+net without detour, 54.6 against 51.9 fF). Run ``s14`` is the stage of
+24aca79 (one round, no marker round) with one change, not committed: the
+signal wire estimate is 1.8 times the platform's while repair_design
+chooses its buffers, and the platform's again for the timing repair. Same
+database, 6 threads, started 23:18 UTC:
+
+.. code-block:: text
+
+   eco_before: 250 slew, 0 capacitance, 0 fanout violations
+   eco: after repair_design ss WNS 17.4 ps, 7 slew violations by the repair's parasitics
+   eco: 277 instances changed or added, 483 nets touched (r3: 136 and 273)
+
+By its own view the repair now leaves 7 pins over the limit, where it
+left 69 with the platform's estimate. The route of all nets on kept guides
+was at 65 markers after its sixth iteration (r3: 58 after the seventh)
+when this record was written; its end is not on record here.
