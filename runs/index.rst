@@ -445,10 +445,10 @@ after detailed routing the figures are on extracted parasitics.
      - `s11 <s11.rst>`_
    * - ``s14``
      - slice, ECO with the repair's wire estimate at 1.8 times, on the route of ``r1``
-     - ECO, in its detailed route when recorded
-     - +17.4 (before the route)
-     - 0
-     - 
-     - 
-     - repair leaves 7 slew pins by its own view (69 before); 277 cells changed
+     - ECO to extraction
+     - -27.6
+     - -33.5
+     - +25.5 (SS), +0.3 (FF)
+     - 10 router markers, at the same SRAM corner
+     - 22 slew pins (r3: 93); 277 cells changed
      - `s11 <s11.rst>`_

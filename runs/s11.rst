@@ -99,6 +99,21 @@ database, 6 threads, started 23:18 UTC:
    eco: 277 instances changed or added, 483 nets touched (r3: 136 and 273)
 
 By its own view the repair now leaves 7 pins over the limit, where it
-left 69 with the platform's estimate. The route of all nets on kept guides
-was at 65 markers after its sixth iteration (r3: 58 after the seventh)
-when this record was written; its end is not on record here.
+left 69 with the platform's estimate. The stage ended at 00:38 UTC:
+
+.. code-block:: text
+
+   eco: 10 DRC markers
+   eco_after: ss WNS -27.6 ps, TNS -33.5 ps, worst hold slack 25.5 ps
+   eco_after: ff WNS 199.6 ps, TNS 0.0 ps, worst hold slack 0.3 ps
+   eco_after: 22 slew, 0 capacitance, 0 fanout violations
+
+Slew fell from 93 pins to 22 (worst ``wire5041/A`` at 343.9 ps), but the
+longer buffer trees and the larger route cost setup at SS (-27.6 ps, from
++11.0 ps in ``s13``'s first round), and the router left 10 markers, all
+within 0.7 um of the same SRAM corner (x 101.5 to 101.9 um, y 84.96 to
+86.38 um, where the SRAM ends at 101.824 and 86.16 um). The change was not
+committed. Every try so far leaves its markers at that corner, whatever
+the repair did elsewhere, so the corner itself is the cause to fix next:
+a routing keep-out just outside the SRAM's north-east corner on M2 to M4,
+or a wider channel mouth, judged at the route stage.
