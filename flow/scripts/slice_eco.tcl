@@ -13,21 +13,40 @@ read_corners
 read_db $stage_dir/9_route.odb
 set_flow_options
 set block [ord::get_db_block]
+# A route from before the keep-outs existed gets them here.
+sram_corner_keepouts
 
 # Extracted parasitics at both corners
 # A net that the repair makes or changes has no extracted parasitics. With
 # the extraction alone, the repair judged such nets by wire-load models
 # (EST-0027), which count no wire: in run s10 it put a BUFx3 in front of
 # 37.8 fF of wire and left _38762_/A at 428 ps, and 162 pins stayed over the
-# slew limit. Placement estimates made ahead of reading the extraction set
-# the source for the nets that the repair touches, while every other net
-# keeps its extracted parasitics.
+# slew limit. Estimates made ahead of reading the extraction set the source
+# for the nets that the repair touches, while every other net keeps its
+# extracted parasitics.
+#
+# Placement estimates (r3) take the straight line between pins. The nets that
+# cross between the channels pass round the middle SRAMs through the strip,
+# and in release run r3 such nets routed with 1.5 to 2.4 times the estimated
+# capacitance: 93 pins stayed over the slew limit. A global route of every
+# net ahead of the repair gives the repair routes that go round the SRAMs,
+# and the resizer routes each net that it changes again in that global
+# route, so the new nets are judged with their detours too.
 proc read_extracted {name {estimate_new 0}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::stage_dir/$name.spef
     if {$estimate_new} {
-        estimate_parasitics -placement
+        set_routing_capacity
+        pin_access
+        set congestion_file $::report_dir/eco_repair_congestion.rpt
+        file delete $congestion_file
+        global_route -allow_congestion -congestion_iterations 20 \
+            -congestion_report_file $congestion_file
+        if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
+            error "global route ahead of the repair overflows, see $congestion_file"
+        }
+        estimate_parasitics -global_routing
     }
     foreach corner {ss ff} {
         read_spef -corner $corner $::stage_dir/$name.spef
@@ -88,9 +107,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Placement estimates of the new nets leave out the detours that routing
-# adds in the strip, so the repair aims 20% under the slew and capacitance
-# limits on the nets that it changes.
+# Global-route estimates of the new nets leave out the detours that the
+# detailed router adds in the strip, so the repair aims 20% under the slew
+# and capacitance limits on the nets that it changes.
 repair_design -slew_margin 20 -cap_margin 20
 puts [format "eco: after repair_design ss WNS %.1f ps, %d slew violations by the repair's parasitics" \
     [expr {[worst ss max] * 1e12}] [sta::max_slew_violation_count]]

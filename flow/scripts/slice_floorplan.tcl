@@ -149,6 +149,9 @@ foreach inst [macros] {
     odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
 }
 
+# Routing keep-outs at the top of the SRAMs' pin edges (slice_setup.tcl)
+sram_corner_keepouts
+
 # Strip above the middle SRAMs
 # The join of the two halves sits above SRAMs 1 and 2, and every east-west
 # wire also passes there. In run s6 the placer filled that part of the

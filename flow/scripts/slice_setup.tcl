@@ -171,3 +171,63 @@ proc scan_chain_indices {} {
 proc write_stage {name} {
     write_db $::stage_dir/$name.odb
 }
+
+# Routing keep-outs at the top of each SRAM's pin edge
+# Every ECO route from run s10 to release run r3 and run s14 left its
+# markers within 0.7 um of the north-east corner of SRAM
+# u_half_high.g_word[0], where the wires of channel 2 turn into the strip
+# beside the SRAM's three top pins (we_in, ce_in and clk, 0.4 to 1.0 um
+# below its top edge): M2 and M4 wires 10 to 20 nm from the SRAM's edge
+# beside those pins, and an M4 wire on the corner itself (r3: one short,
+# three spacing markers). The router meets the same corner at every SRAM's
+# pin edge. Blockages keep M2 and M3 0.1 um off the edge beside the top
+# pins, and M4 off the corner above the clk pin, on both sides of the
+# corner; the pins stay reachable on M4 from the channel. Each SRAM gets
+# them once (a property of the block marks it), so a stage that reads a
+# database with them adds none.
+set sram_keepout_m23 {0.1 1.2 0.1}
+set sram_keepout_m4 {0.3 0.3 0.34 0.1}
+proc sram_corner_keepouts {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set mark [odb::dbIntProperty_find $block sram_keepouts]
+    if {$mark ne "NULL"} {
+        puts "keep-outs: [$mark getValue] routing blockages in place, none added"
+        return
+    }
+    lassign $::sram_keepout_m23 m23_out m23_below m23_above
+    lassign $::sram_keepout_m4 m4_in m4_out m4_below m4_above
+    set count 0
+    foreach inst [macros] {
+        set box [$inst getBBox]
+        set top [$box yMax]
+        # The pins are on the west edge of the master: east after MY.
+        if {[$inst getOrient] eq "MY"} {
+            set edge [$box xMax]
+            set sign 1
+        } elseif {[$inst getOrient] eq "R0"} {
+            set edge [$box xMin]
+            set sign -1
+        } else {
+            error "keep-outs: SRAM [$inst getName] has orientation [$inst getOrient]"
+        }
+        set rects {}
+        foreach layer {M2 M3} {
+            lappend rects $layer $edge [expr {$edge + $sign * [ord::microns_to_dbu $m23_out]}] \
+                [expr {$top - [ord::microns_to_dbu $m23_below]}] [expr {$top + [ord::microns_to_dbu $m23_above]}]
+        }
+        lappend rects M4 [expr {$edge - $sign * [ord::microns_to_dbu $m4_in]}] [expr {$edge + $sign * [ord::microns_to_dbu $m4_out]}] \
+            [expr {$top - [ord::microns_to_dbu $m4_below]}] [expr {$top + [ord::microns_to_dbu $m4_above]}]
+        foreach {layer xa xb y0 y1} $rects {
+            set x0 [expr {min($xa, $xb)}]
+            set x1 [expr {max($xa, $xb)}]
+            odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+            incr count
+        }
+    }
+    if {$count != 3 * [llength [macros]]} {
+        error "keep-outs: $count blockages for [llength [macros]] SRAMs"
+    }
+    odb::dbIntProperty_create $block sram_keepouts $count
+    puts "keep-outs: $count routing blockages at the top of the SRAMs' pin edges"
+}
