@@ -182,11 +182,14 @@ proc write_stage {name} {
 # three spacing markers). The router meets the same corner at every SRAM's
 # pin edge. Blockages keep M2 and M3 0.1 um off the edge beside the top
 # pins, and M4 off the corner above the clk pin, on both sides of the
-# corner; the pins stay reachable on M4 from the channel. Each SRAM gets
+# corner; the pins stay reachable on M4 from the channel. The kit holds
+# M4 wires 72 nm off a shape wider than 25 nm, such as a blockage: with the
+# M4 blockage 68 nm above the clk pin, each SRAM's clock wire ended 4 nm
+# too close (run s15), so the blockage starts 108 nm above it. Each SRAM gets
 # them once (a property of the block marks it), so a stage that reads a
 # database with them adds none.
 set sram_keepout_m23 {0.1 1.2 0.1}
-set sram_keepout_m4 {0.3 0.3 0.34 0.1}
+set sram_keepout_m4 {0.3 0.3 0.30 0.1}
 proc sram_corner_keepouts {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
