@@ -24,11 +24,14 @@ foreach corner {ss ff} {
 if {$phase eq "setup"} {
     report_corners vt_before
     puts "vt: [vt_swap_setup 10] cells to SLVT for setup"
+    vt_swap_slew
+    puts "vt: [sta::max_slew_violation_count] slew violations after the swaps"
     report_corners vt_setup
     write_stage 9_vt_setup
 } else {
     puts "vt: [vt_swap_hold 10 40] cells slower for hold"
     check_placement -verbose
+    puts "vt: [sta::max_slew_violation_count] slew violations after the hold swaps"
     report_corners vt_after
     write_stage 9_vt
 }

@@ -146,3 +146,79 @@ proc vt_swap_hold {rounds margin} {
     }
     return $swaps
 }
+
+# Slew: the net of each pin over its slew limit gets its driver in SLVT,
+# whose outline and pins are those of the cell that it replaces. In run s15
+# the ECO's repair, judging the nets that it changed by a global route, left
+# 2 of r3's 93 pins, on a net that it had not changed. The pins come from
+# OpenSTA's own violator report; a count that differs from OpenSTA's
+# violation count stops the stage.
+proc slew_violator_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    return [parse_slew_violators $text [sta::max_slew_violation_count]]
+}
+
+proc parse_slew_violators {text count} {
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            error "slew report: unparsed line: $line"
+        }
+    }
+    set pins [lsort -unique $pins]
+    if {[llength $pins] != $count} {
+        error "slew report: [llength $pins] pins read, OpenSTA counts $count"
+    }
+    return $pins
+}
+
+proc net_driver_of_pin {pin_name} {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+        error "slew report: no instance in pin $pin_name"
+    }
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        error "slew report: no instance $inst_name"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc vt_swap_slew {} {
+    set pins [slew_violator_pins]
+    set made 0
+    set left {}
+    set swapped {}
+    foreach pin $pins {
+        set driver [net_driver_of_pin $pin]
+        if {$driver ne "NULL" && [dict exists $swapped [$driver getName]]} {
+            continue
+        }
+        if {![vt_candidate $driver]} {
+            lappend left $pin
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {[lindex [vt_flavour $master] 1] eq "SL"} {
+            lappend left $pin
+            continue
+        }
+        $driver swapMaster [vt_twin $master SL]
+        dict set swapped [$driver getName] 1
+        incr made
+    }
+    puts "vt: slew, [llength $pins] pins over the limit, $made drivers to SLVT"
+    foreach pin $left {
+        puts "vt: slew at $pin: its driver is in SLVT already or may not be swapped"
+    }
+    return $made
+}
