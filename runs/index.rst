@@ -452,3 +452,21 @@ after detailed routing the figures are on extracted parasitics.
      - 10 router markers, at the same SRAM corner
      - 22 slew pins (r3: 93); 277 cells changed
      - `s11 <s11.rst>`_
+   * - ``s15``
+     - slice, cfb304f ECO (SRAM corner keep-outs, repair on global-route estimates) on the route of ``r3``; vt stage of 8555cb3
+     - ECO to extraction, vt stage
+     - +8.7
+     - 0
+     - +25.6 (SS), +1.9 (FF)
+     - 4 router markers, the SRAMs' clock wires against the new M4 blockage
+     - 2 slew pins after the ECO (r3: 93), 0 after the vt stage
+     - `s15 <s15.rst>`_
+   * - ``s16``
+     - slice, 8555cb3 ECO (M4 blockage 108 nm above the clk pin) on the route of ``r3``
+     - ECO to extraction
+     - +13.5
+     - 0
+     - +26.5 (SS), +3.1 (FF)
+     - 0 router markers
+     - 2 slew pins, which the vt stage of ``s15`` cleared
+     - `s15 <s15.rst>`_
