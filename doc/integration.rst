@@ -322,7 +322,16 @@ s8). The slice has these keep-outs:
   SRAM's pin edge, from 5 um below the SRAM's top edge to 3 um above it.
   That corner is where the strip's wires turn down into the channel, and
   run s8 left 17 of its 21 router markers at that corner of SRAM 2. The cut
-  was added to the floorplan after run s8, so no routed slice has it yet.
+  was added to the floorplan after run s8; every routed slice since has it.
+- Routing blockages at the top of each SRAM's pin edge, set by the
+  floorplan stage: M2 and M3 from the pin edge to 0.1 um outside it, from
+  1.2 um below the SRAM's top edge to 0.1 um above it (beside the top pins
+  ``we_in``, ``ce_in`` and ``clk``); and M4 from 0.3 um inside the edge to
+  0.3 um outside it, from 0.30 um below the top edge to 0.1 um above it,
+  which leaves 108 nm above the ``clk`` pin (the kit's spacing to a wide
+  shape is 72 nm). Without them every ECO route from run s10 to release run
+  r3 left its markers at the north-east corner of SRAM 2; with them the
+  ECO route of run s16 ended at 0 markers.
 - During global placement, a partial blockage holds the strip above SRAMs
   1 and 2 (from the west edge of SRAM 1 to the east edge of SRAM 2, up to
   the top of the core) to 50% cells. The join of the two halves then
