@@ -26,6 +26,11 @@ if {$phase eq "setup"} {
     puts "vt: [vt_swap_setup 10] cells to SLVT for setup"
     vt_swap_slew
     puts "vt: [sta::max_slew_violation_count] slew violations after the swaps"
+    # Sign-off holds the clock slew at the registers to 60 ps at TT, which
+    # this session does not load. At the worst pin of release run r4 the
+    # slew at TT was 0.81 times that at SS (60.9 and 75.0 ps); 65 ps at SS
+    # is about 53 ps at TT.
+    vt_swap_clock_slew 65
     report_corners vt_setup
     write_stage 9_vt_setup
 } else {

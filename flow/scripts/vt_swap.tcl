@@ -222,3 +222,56 @@ proc vt_swap_slew {} {
     }
     return $made
 }
+
+# Clock slew: the clock driver (buffer, inverter or clock gate) of each
+# register clock pin whose slew at SS passes the given figure goes to SLVT,
+# on the same outline and wires. The tree and repair judge the clock at SS
+# and FF only; sign-off holds the clock slew to 60 ps at TT. In release run
+# r4 a clock gate, ICGx5 in LVT, drove 22 registers with 75.0 ps at SS and
+# 60.9 ps at TT (3 pins over). Returns the number of swaps.
+proc vt_swap_clock_slew {limit_ps} {
+    set drivers {}
+    set pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "clock slew: OpenSTA has no pin [$iterm getName]"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew eq "INF"} {
+                error "clock slew: no slew at [$iterm getName]"
+            }
+            if {$slew <= $limit_ps} {
+                continue
+            }
+            incr pins
+            foreach driver_iterm [$net getITerms] {
+                if {[$driver_iterm isOutputSignal]} {
+                    dict set drivers [[$driver_iterm getInst] getName] [$driver_iterm getInst]
+                }
+            }
+        }
+    }
+    set made 0
+    dict for {name driver} $drivers {
+        set master [[$driver getMaster] getName]
+        set parts [vt_flavour $master]
+        if {![llength $parts] || [lindex $parts 1] eq "SL"} {
+            puts "vt: clock slew: $name ($master) may not be swapped"
+            continue
+        }
+        $driver swapMaster [vt_twin $master SL]
+        incr made
+    }
+    puts "vt: clock slew, $pins register clock pins over $limit_ps ps at SS, $made clock drivers to SLVT"
+    return $made
+}
