@@ -470,3 +470,21 @@ after detailed routing the figures are on extracted parasitics.
      - 0 router markers
      - 2 slew pins, which the vt stage of ``s15`` cleared
      - `s15 <s15.rst>`_
+   * - ``r4``
+     - both, ``make signoff`` from clean clones of cfb304f, 7c7b1ff and 8555cb3
+     - three starts, each stopped; the third after the slice's sign-off
+     - +3.3 (slice)
+     - 0
+     - +0.2 (FF, slice)
+     - 0 router markers after the route and after the ECO
+     - slice 0 slew pins; sign-off FAIL only on clock slew at TT (60.9 ps, 3 pins) and the two stale rows
+     - `r4 <r4.rst>`_
+   * - ``s17``
+     - slice, the ECO database of ``r4``, two clock gates to SLVT
+     - a session on the extraction
+     - +3.3
+     - 0
+     - +0.2 (FF)
+     - 
+     - worst register clock slew at SS 75.0 to 68.5 ps
+     - `r4 <r4.rst>`_
