@@ -643,6 +643,20 @@ the SRAM's pin edge. Run ``s8`` left 17 of its 21 router markers at that
 corner of SRAM 2, so the rows stop 5 um short of the top corner of every
 SRAM's pin edge, from 5 um below the SRAM's top to 3 um above it. The rows
 are cut there, not blocked, so that the taps end each piece on whole sites.
+The ECO's route of every net still left its markers at that corner, beside
+the SRAM's three top pins (runs ``s10`` to ``r3`` and ``s14``), so routing
+blockages keep M2 and M3 0.1 um off each pin edge from 1.2 um below the
+SRAM's top, and M4 off the corner itself from 0.30 um below the top, 108
+nm above the ``clk`` pin. With them the ECO's route ended at 0 markers
+(runs ``s16`` and ``r4``); doc/integration.rst gives the boxes.
+
+Nets between the two channels pass round the middle SRAMs through the
+strip, and a placement estimate, which takes the straight line, gave them
+0.4 to 0.7 times the capacitance that they routed with. The ECO's repair
+therefore judges the nets that it changes by a global route of every net,
+which follows the detours: the slew pins after the ECO went from 93
+(release run ``r3``, placement estimates) to 2 (run ``s15``) and 0
+(``r4``).
 
 The strip carries about 660 east-west wires across the line between SRAMs
 1 and 2, and the detailed router of run ``s8`` laid them on 30% of the M2
