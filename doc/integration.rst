@@ -459,19 +459,19 @@ integration:
 
 - The SRAM model is typical only. Every timing figure that passes through
   an SRAM is an estimate, at every corner, and so is the SRAMs' power.
-- The slice of release run r3 has five markers at the north-east corner
-  of SRAM ``u_half_high.g_word[0]``, one of them an M4 short of a wire
-  with the SRAM's own shapes, and 93 pins over the slew limit at SS, so
-  its own sign-off is open and its GDS is not clean (slice_r3). The top's
-  levels check stays open with it.
-- The views are those of r3 (``make views`` in that run). They contain no
-  abstract or Liberty model of the whole block.
+- The views are those of release run r5 (``make views`` in that run).
+  They contain no abstract or Liberty model of the whole block. The
+  read-back of the slice's Liberty against its extracted netlist differs
+  at input ``spn_prb_valid`` by 16.7 ps in setup and 15.3 ps in hold,
+  against the check's bound of 15 ps (runs/r5.rst).
+- The slice's hold at FF (+0.2 ps, into an SRAM's write data) rests on the
+  SRAM's typical-only view and has no margin for it.
 
 Figures and their runs
 ----------------------
 
-Every figure below is from release run r3 (``make signoff`` on a clean
-clone, runs/r3.rst) unless another run is named.
+Every figure below is from release run r5 (``make signoff`` on a clean
+clone of 42101b3, runs/r5.rst) unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -480,54 +480,55 @@ clone, runs/r3.rst) unless another run is named.
      - Value
      - Run
    * - slice setup at SS
-     - +10.7 ps; sign-off's slack check passes at every corner
-     - r3 (slice_r3)
+     - +3.3 ps; sign-off's slack check passes at every corner
+     - r5
    * - slice hold
-     - +25.8 ps at SS, +3.1 ps at FF
-     - r3 (slice_r3)
+     - +18.7 ps at SS, +0.2 ps at FF
+     - r5
    * - slice markers, shorts, DRC
-     - 5 markers at the north-east corner of SRAM ``u_half_high.g_word[0]``,
-       one an M4 short of a wire with the SRAM; lvs and drc pass
-     - slice_r3
+     - 0 router markers; routing, lvs and drc pass
+     - r5
    * - slice slew
-     - 93 pins over 320 ps at SS (worst 423 ps), 73 at TT, 62 at FF
-     - slice_r3
+     - no pin over 320 ps at any corner
+     - r5
    * - slice hold chains
-     - 2,617 SLVT ``BUFx2`` cells at 130 inputs, 509 loads tapped
+     - not counted in r5; 2,617 SLVT ``BUFx2`` cells at 130 inputs in r3
      - r3
    * - slice clock insertion at its registers
-     - mean 233.1 ps (208.9 to 258.5) at SS, mean 158.7 ps (143.9 to
-       177.1) at FF, against the plan's 150 ps
-     - r3
+     - mean 230.4 ps (214.8 to 249.8) at SS, mean 156.4 ps (141.7 to
+       170.0) at FF, against the plan's 150 ps
+     - r5
    * - slice clock slew
-     - 65.7 ps worst at a register at SS in the flow's report
-     - r3
+     - 57.6 ps at TT in sign-off (limit 60 ps), 68.5 ps at SS in the
+       flow's report
+     - r5
    * - top setup at SS
-     - +4.5 ps; sign-off's slack check passes at every corner
-     - r3
+     - +5.1 ps; sign-off's slack check passes at every corner
+     - r5
    * - top hold
-     - +20.5 ps at SS, +4.8 ps at FF
-     - r3
+     - +17.5 ps at SS, +3.3 ps at FF
+     - r5
    * - top markers and slew
      - 0 markers; no pin over the slew limit
-     - r3
+     - r5
    * - socket port registers, clock insertion
-     - mean 297.8 ps (289.1 to 300.8) at SS, mean 224.3 ps (217.9 to
-       227.8) at FF; 40.0 and 25.6 ps before the spine's mean, within the
+     - mean 295.2 ps (286.9 to 298.1) at SS, mean 221.9 ps (215.9 to
+       225.4) at FF; 38.0 and 23.2 ps before the spine's mean, within the
        window of the clocks check
-     - r3
+     - r5
    * - spine registers, clock insertion
-     - mean 337.8 ps (289.1 to 378.5) at SS, mean 249.9 ps at FF
-     - r3
+     - mean 333.2 ps (286.9 to 350.9) at SS, mean 245.1 ps at FF
+     - r5
    * - slice registers after the spine's, by their mean
-     - 198.2 to 224.6 ps at SS, 105.1 to 164.2 ps at FF; the southern rows
+     - 185.6 to 206.7 ps at SS, 98.1 to 152.8 ps at FF; the southern rows
        are past the budgets' 150 ps at FF
-     - r3
+     - r5
    * - paths across the slice boundary
      - flat, all eight places, extracted parasitics of both levels: met at
-       SS and FF in both modes; closest setup 32.6 ps at SS, closest hold
-       5.6 ps at FF
-     - r3 (flat timing)
+       SS and FF in both modes; closest setup 10.7 ps at SS
+       (``scan_in[54]`` into ``u_slice6`` in functional mode), closest
+       hold 7.5 ps at FF
+     - r5 (flat timing)
    * - static drop
      - slice 0.37% on VDD and 0.33% on VSS against 1%; top 1.68% on VDD and
        1.47% on VSS against 2%
@@ -540,7 +541,7 @@ clone, runs/r3.rst) unless another run is named.
 
 The clock arrival at each slice's clock pin and at the slice's latest
 register (the pin's arrival plus the latest register in the slice's view),
-taken from the final stage's clock report of r3. The offset is from the
+taken from the final stage's clock report of r5. The offset is from the
 mean arrival at the spine's registers.
 
 .. list-table::
@@ -554,31 +555,31 @@ mean arrival at the spine's registers.
      - The same at FF
    * - 0, 1
      - 0
-     - 281.0, 280.5 ps
-     - 176.9, 176.5 ps
-     - 198.6, 198.2 ps
-     - 105.5, 105.1 ps
+     - 279.3, 279.3 ps
+     - 175.1, 175.1 ps
+     - 187.8, 187.8 ps
+     - 98.1, 98.1 ps
    * - 2, 3
      - 1
-     - 283.2, 283.1 ps
-     - 195.2, 195.1 ps
-     - 200.9, 200.8 ps
-     - 123.8, 123.7 ps
+     - 277.1, 277.2 ps
+     - 189.6, 189.8 ps
+     - 185.6, 185.8 ps
+     - 112.5, 112.7 ps
    * - 4, 5
      - 2
-     - 307.0, 306.7 ps
-     - 225.9, 225.6 ps
-     - 224.6, 224.4 ps
-     - 154.4, 154.2 ps
+     - 298.0, 298.0 ps
+     - 217.8, 217.8 ps
+     - 206.5, 206.5 ps
+     - 140.7, 140.7 ps
    * - 6, 7
      - 3
-     - 304.6, 304.6 ps
-     - 235.6, 235.6 ps
-     - 222.2, 222.2 ps
-     - 164.2, 164.2 ps
+     - 298.2, 298.2 ps
+     - 229.9, 229.9 ps
+     - 206.7, 206.7 ps
+     - 152.8, 152.8 ps
 
 The worst slack of the functional paths that cross each slice's boundary,
-from the flat timing of r3 (extracted parasitics of both levels):
+from the flat timing of r5 (extracted parasitics of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -588,18 +589,18 @@ from the flat timing of r3 (extracted parasitics of both levels):
      - Hold into it at FF
      - Hold out of it at FF
    * - 0, 1
-     - +82.7, +82.1 ps
-     - +33.4, +39.0 ps
-     - +104.9, +125.3 ps
+     - +83.7, +83.7 ps
+     - +31.6, +33.8 ps
+     - +95.0, +112.6 ps
    * - 2, 3
-     - +84.9, +84.6 ps
-     - +13.2, +26.9 ps
-     - +106.4, +125.1 ps
+     - +81.8, +81.8 ps
+     - +7.5, +15.7 ps
+     - +96.9, +120.9 ps
    * - 4, 5
-     - +106.7, +106.0 ps
-     - +5.6, +11.3 ps
-     - +152.4, +158.5 ps
+     - +100.9, +100.4 ps
+     - +22.1, +16.0 ps
+     - +136.7, +143.5 ps
    * - 6, 7
-     - +104.6, +104.1 ps
-     - +6.0, +6.0 ps
-     - +162.3, +171.9 ps
+     - +10.7, +100.7 ps
+     - +9.4, +9.5 ps
+     - +146.6, +158.4 ps

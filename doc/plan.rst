@@ -880,33 +880,33 @@ chain only as far as its own slack needs, so the table's clock-gate enables
 behind ``spn_rst_n`` no longer wait on the 21 cells that only
 ``spn_rst_n_q`` needs.
 
-Flat timing of release run ``r3``, the first on a slice and a top that one
-flow run built together, meets these budgets in all eight placements at SS
-and FF in both modes, with extracted parasitics of both levels. The
-measured offsets and margins against the budgets:
+Flat timing of release run ``r5`` (as of ``r3`` before it) meets these
+budgets in all eight placements at SS and FF in both modes, with extracted
+parasitics of both levels. The measured offsets and margins against the
+budgets:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Budget
-     - Measured (run ``r3``)
+     - Measured (run ``r5``)
    * - slice registers after the spine's mean, SS
      - 150 to 250 ps
-     - 198.2 to 224.6 ps, the southern rows latest
+     - 185.6 to 206.7 ps, the southern rows latest
    * - slice registers after the spine's mean, FF
      - at most 150 ps
-     - 105.1 to 164.2 ps; slices 6 and 7 are 14.2 ps past it
+     - 98.1 to 152.8 ps; slices 6 and 7 are 2.8 ps past it (r3: 14.2 ps)
    * - closest boundary setup, SS
      - 0 ps or more
-     - 32.6 ps (``u_slice6`` to ``scan_out[54]``)
+     - 10.7 ps (``scan_in[54]`` into ``u_slice6``, functional mode)
    * - closest boundary hold, FF
      - 0 ps or more
-     - 5.6 ps (``scan_in[43]`` into ``u_slice4``), 6.0 ps on a cluster
-       input (``clu6_upd_data[15]`` into ``u_slice6``)
+     - 7.5 ps (``scan_in[23]`` into ``u_slice2``), 9.4 ps on a cluster
+       input (``clu6_upd_data[45]`` into ``u_slice6``)
 
-The FF offset of the southern rows passes the window by 14.2 ps, and the
-boundary's hold is still met by 5.6 ps; why the margin absorbs it was not
+The FF offset of the southern rows passes the window by 2.8 ps, and the
+boundary's hold is still met by 7.5 ps; why the margin absorbs it was not
 traced path by path. The one set of budgets therefore holds in all eight placements as
 measured; they were not set again from these figures, since a wider FF
 window (165 ps) means a new slice build, which no run has made yet.
