@@ -453,8 +453,9 @@ tape-out.
 What has not been checked
 -------------------------
 
-The block is not signed off. The README and the pending list give every
-open item with its figure, and these are the ones that matter to
+Both levels are signed off in release run r5 (``SIGNOFF PASS`` from the
+sign-off command at each level). The README and the pending list give
+every open item with its figure, and these are the ones that matter to
 integration:
 
 - The SRAM model is typical only. Every timing figure that passes through
@@ -530,14 +531,14 @@ clone of 42101b3, runs/r5.rst) unless another run is named.
        hold 7.5 ps at FF
      - r5 (flat timing)
    * - static drop
-     - slice 0.37% on VDD and 0.33% on VSS against 1%; top 1.68% on VDD and
-       1.47% on VSS against 2%
-     - slice_r3, r3
+     - slice 0.355% on VDD and 0.332% on VSS against 1%; top 1.68% on VDD
+       and 1.47% on VSS against 2%
+     - r5
    * - power with the workload's activity
      - 235.0 mW for the block in the top's sign-off, each slice counted at the
-       28.15 mW of its own run (12 mW of it the four SRAMs at an assumed
+       28.16 mW of its own run (12 mW of it the four SRAMs at an assumed
        3 mW each)
-     - r3
+     - r5
 
 The clock arrival at each slice's clock pin and at the slice's latest
 register (the pin's arrival plus the latest register in the slice's view),

@@ -488,3 +488,12 @@ after detailed routing the figures are on extracted parasitics.
      - 
      - worst register clock slew at SS 75.0 to 68.5 ps
      - `r4 <r4.rst>`_
+   * - ``r5``
+     - both, 42101b3, ``make signoff`` from a clean clone (release 1.0)
+     - every step: both levels to GDS, sign-off of both, views, flat timing, own checks
+     - +3.3 (slice), +5.1 (top)
+     - 0
+     - +0.2 (FF, slice), +3.3 (FF, top)
+     - 0; 0 router markers at both levels
+     - SIGNOFF PASS at both levels; own checks pass but the views' Liberty read-back (1.7 ps over its bound); 32,476, 4,913 (slice); 25,580, 3,723 (spine)
+     - `r5 <r5.rst>`_

@@ -4,7 +4,9 @@ Release run r5: `make signoff` from a clean checkout
 Run ``r5`` is ``make signoff`` on a clean clone of commit 42101b3 with an
 empty ``build/``, started at 03:09:33 UTC on 2026-12-22 at the script's
 pinned thread counts (layout at 8 threads, sign-off at ``-j 6``, checks at
-4). Nothing was changed in the clone while it ran. Its slice repeats the
+4). No file of the checkout was changed while it ran; a hand-run ``make
+-B pictures`` rewrote intermediate databases in its build folder after the
+steps had read them (section "The build folder after the steps had read it"). Its slice repeats the
 slice of ``r4`` stage for stage up to the ECO (the same commit content for
 those stages at the same thread count, and the same figures), and differs
 from it only by the vt stage's clock-gate swap of commit a681d0b.
@@ -193,3 +195,43 @@ same inputs, so a sign-off check that read a ``1_synth.v`` after 05:31 read,
 as far as these comparisons show, the netlist that ``r5`` had made. The README's routed pictures were drawn from the
 final databases by ``flow/scripts/layout_image.tcl`` directly, and the
 placed pictures were left at their earlier runs.
+
+The top's sign-off and the totals
+---------------------------------
+
+``signoff run signoff/lamar_sf.toml -j 6 -D slice_views=build/lamar_sf_slice/abstract_final``
+(3,144 s, 05:09:50 to 06:02:14), beside the views and the checks:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 135 s
+   PASS  electrical   13 of 13 items passed, 134 s
+   PASS  clocks       16 of 16 items passed, 487 s
+   PASS  routing      5 of 5 items passed, 538 s
+   PASS  lvs          7 of 7 items passed, 563 s
+   PASS  ir           2 of 2 items passed, 604 s
+   PASS  drc          3 of 3 items passed, 3139 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=22346 die_area_um2=1.9388e+05 core_area_um2=1.9293e+05 cell_area_um2=3722.8
+            wire_length_um=3.9998e+05 power_mw=234.99 period_ns=1.111 setup_slack_ns=0.00575 ...
+   SIGNOFF PASS lamar_sf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Items: drop 1.6814% on VDD (at ``u_slice3``) and 1.4669% on VSS (at
+``u_slice0``) against 2%; power 235 mW on the workload at TT with 100% of
+pins annotated; the deck's 258 rules with no marker; levels reads the
+slice's run of this release (``build/signoff/lamar_sf_slice/report.json
+says PASS``); clock slew 45.5 ps at TT; setup +5.754 ps, hold +3.301 ps.
+
+The script's totals:
+
+.. code-block:: text
+
+   slice_signoff: SIGNOFF PASS lamar_sf_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   top_signoff: SIGNOFF PASS lamar_sf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: 12 passed, 1 failed
+   make: *** [flow/signoff.mk:7: signoff] Error 1
+
+The one failed step is ``views``, on the Liberty read-back above. Both
+levels are signed off by the tool in this run, from a clean checkout, at
+2 hours 53 minutes (03:09:33 to 06:02:14 UTC).

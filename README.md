@@ -10,44 +10,50 @@ built in ASAP7 for 900 MHz.
 
 <img src="doc/images/lamar_sf_routed.png" width="300" alt="Routed top: eight slices in two columns with the spine between them">
 
-The routed top of release run `r3` (399 x 485 um): eight slices beside the
+The routed top of release run `r5` (399 x 485 um): eight slices beside the
 spine, the west column as drawn and the east column mirrored, with the
 spine's routing on M2 to M7 and the supply mesh hidden.
 
+## Release 1.0
+
+Release 1.0 is commit 42101b3, which release run `r5` built: `make
+signoff` on a clean clone into an empty `build/`, started 2026-12-22 03:09
+UTC at pinned thread counts, with no file of the checkout changed while it
+ran ([runs/r5.rst](runs/r5.rst); a `make -B pictures` run by hand in the
+clone rewrote intermediate databases of both levels after the steps had
+read them, which the record states). The tool's verdicts:
+`SIGNOFF PASS lamar_sf_slice` (28 checks pass) and
+`SIGNOFF PASS lamar_sf` (29 checks pass, levels among them): both
+levels are signed off. One of the project's own checks failed in that run: the
+read-back of the slice's Liberty against its extracted netlist (`make
+views`), by 1.7 ps over its 15 ps bound at one input. It stands in
+[signoff/pending](signoff/pending) with the two other own items that are
+open (the slice's clock insertion against the plan's 150 ps, and the
+different-set update rate).
+
 ## Targets
 
-**Nothing is signed off.** The figures below come from release run `r3`:
-`make signoff` on a clean clone of commit 7aed70a into an empty `build/`,
-started 2026-12-21 19:42 UTC, which ran every step. Two changes reached the
-running clone, both stated in [runs/r3.rst](runs/r3.rst): before any stage
-of the top had started, the clone was fast-forwarded to aa331f7, which
-changes only the top's ECO script (the ECO of 7aed70a had been shown to
-break setup, run `t10`); and the slice's sign-off ran a second time with
-its pending rows rewritten for this run and `--record` (commit 637375f),
-before the top's sign-off read it. The tool's verdicts:
-`SIGNOFF OPEN lamar_sf_slice` (open: routing, electrical) and
-`SIGNOFF OPEN lamar_sf` (28 checks pass, drc among them; open: levels, which needs the slice's own run to pass). Every miss stands in [signoff/pending](signoff/pending) with
-its figure, cause and the attempts made, and the runs are recorded in
-[runs/index.rst](runs/index.rst).
+The figures below come from release run `r5` unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +10.7 ps at SS in the final stage; sign-off's slack check passes | `r3`, `slice_r3` |
-| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +4.5 ps at SS in the final stage; sign-off's slack check passes | `r3` |
-| Hold at SS and FF | no violation | slice +3.1 ps at FF, top +4.8 ps at FF; sign-off's slack check passes at both levels | `r3` |
-| Routing and DRC | no marker | slice: 5 markers at the north-east corner of SRAM `u_half_high.g_word[0]` (one an M4 short of a wire with the SRAM), so routing fails, **not met**; lvs and drc pass. Top: 0 markers, routing and lvs pass, and drc passes | `slice_r3`, `r3` |
-| Clock insertion at the socket port registers | at most 350 ps, within the port window | 297.8 ps mean, 300.8 ps max at SS; the clocks check passes | `r3` |
-| Slew | 320 ps | slice 93 pins over at SS (worst 423 ps), **not met**; top none | `slice_r3`, `r3` |
-| Static IR drop | 1% in the slice, 2% at the top | slice passes; top 1.68% on VDD and 1.47% on VSS, each slice counted at the power of its own run | `slice_r3`, `r3` |
-| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +4.0 ps at SS, hold +3.1 ps at FF; closest boundary setup 32.6 ps at SS (`u_slice6` to `scan_out[54]`), hold 5.6 ps at FF (`scan_in[43]` into `u_slice4`) | `r3` |
-| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `r3` steps |
-| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `r3` steps |
+| Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +3.3 ps at SS; sign-off's slack check passes | `r5` |
+| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +5.1 ps at SS in the final stage; sign-off's slack check passes | `r5` |
+| Hold at SS and FF | no violation | slice +0.2 ps at FF (into an SRAM's write data, on its typical-only view), top +3.3 ps at FF; sign-off's slack check passes at both levels | `r5` |
+| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO, routing, drc and lvs pass. Top: 0 markers; routing, drc (258 rules, 0 markers) and lvs pass | `r5` |
+| Clock slew | 60 ps at TT | slice 57.6 ps; the clocks check passes at both levels | `r5` |
+| Clock insertion at the socket port registers | at most 350 ps, within the port window | 295.2 ps mean, 298.1 ps max at SS; the clocks check passes | `r5` |
+| Slew | 320 ps | no pin over at either level; the electrical check passes at both | `r5` |
+| Static IR drop | 1% in the slice, 2% at the top | slice 0.355% on VDD and 0.332% on VSS; top 1.68% on VDD and 1.47% on VSS, each slice counted at the power of its own run | `r5` |
+| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +3.3 ps at SS, hold +0.2 ps at FF (inside the slices, as alone); closest boundary setup 10.7 ps at SS (`scan_in[54]` into `u_slice6`, functional mode), hold 7.5 ps at FF (`scan_in[23]` into `u_slice2`) | `r5` |
+| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `r5` steps |
+| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `r5` steps |
 | Updates to one set | one per cycle | 100 per 100 cycles | `b2` |
 | Updates to different sets | one per cycle | 80 per 100 cycles, **not met** | `b2` |
-| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,884 um2 | `r3` |
-| Starting utilization, slice | 54% | 54.1% of the fixed core at the floorplan stage | `r3` |
-| Channels between partitions | at most 10 um | 7.02 um | `r3` |
-| SLVT share | at most 35% of cells | slice 19.4%, top 13.6%, all levels 18.9% | `r3` |
+| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,884 um2 | `r5` |
+| Starting utilization, slice | 54% | 54.66% of the fixed core after placement | `r5` |
+| Channels between partitions | at most 10 um | 7.02 um | `r5` |
+| SLVT share | at most 35% of cells | slice 18.9%, top 13.7%, all levels 18.5% | `r5` |
 
 Updates to different sets settle at four in five cycles because each one
 needs five accesses of four single-port SRAMs. The plan (section
@@ -64,32 +70,37 @@ its reference model (coverage and the mutants pass in both sign-off runs),
 the constraints for both modes, the flow of both levels from RTL to GDS
 with scan, clock trees, routing, ECO stages and, at the slice, a
 threshold-voltage stage, and one `make signoff` from a clean checkout that
-ran every step (`r3`, with the two changes above). In `r3`: setup and
-hold at both levels, the socket port registers' insertion and window,
-the top's slew, drop, routing, lvs and drc, the slice's drop, drc, lvs and the
-`rtl` check, the hand-off views (`make views`, with the read-back of the
-slice's abstract and Liberty), and the project's own checks listed under
-"Building and testing" (every one passed in `r3`).
+ran every step (`r5`). In `r5`: the slice's sign-off passes whole
+(routing, slew, clock slew, drc, lvs, drop, `rtl` and every other check),
+the top's sign-off passes whole (drc, drop, levels and every other check), flat timing at both corners in both modes, and the
+project's own checks listed under "Building and testing" but one.
 
-Open, with the sign-off misses each given with its figure and cause in
-[signoff/pending](signoff/pending): the slice's five markers at one SRAM
-corner and its 93 slew pins, which keep the slice's run open and with it
-the top's levels check; the slice's clock insertion against the plan's
-150 ps; the different-set update rate; and the partition budgets, which
-flat timing confirms but which were not set again from it. After `r3`
-the slice ECO's marker round was taken out of the flow (it took `r3`'s
-three router markers to eight); a second repair round (run `s13`) found
-the same 93 slew pins and was not committed.
+Open, each in [signoff/pending](signoff/pending) with its figure and
+cause: the Liberty read-back of `make views` (1.7 ps over its bound at
+`spn_prb_valid`); the slice's clock insertion (230.4 ps at SS) against the
+plan's 150 ps; the different-set update rate; and the partition budgets,
+which flat timing confirms but which were not set again from it (the FF
+offset of slices 6 and 7, 152.8 ps after the spine's mean, is 2.8 ps past
+the plan's 150 ps window). The slice's hold at FF (+0.2 ps) and flat
+timing's setup at SS (+3.3 ps) pass with little margin.
+
+The slice's last two misses closed in this release. Every ECO route from
+run `s10` to `r3` left its markers at one SRAM corner; routing blockages
+at the top of each SRAM's pin edge ended that (runs `s15`, `s16`). The
+ECO's repair now judges the nets that it changes by a global route, which
+follows their detours round the middle SRAMs, and the slew pins fell from
+93 (`r3`) to 0 (`r4`, `r5`). Run `r4` then failed only on clock slew at
+TT (60.9 ps), which the vt stage's SLVT clock-gate swap mends (run `s17`).
 
 ## The slice
 
 <img src="doc/images/lamar_sf_slice_routed.png" width="420" alt="Routed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
 
-The routed slice on its fixed outline (run `r3`, 170 x 114 um): SRAMs on
+The routed slice on its fixed outline (run `r5`, 170 x 114 um): SRAMs on
 the south edge, each half of the datapath in the channel of its SRAM pair,
 and the strip above them, where every east-west wire crosses. The pictures
 are drawn by `flow/scripts/layout_image.tcl` (`make pictures` on a build
-folder), these two from the final databases of `r3`.
+folder), these two from the final databases of `r5`.
 
 ## Layout of the repository
 
@@ -124,8 +135,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on each level, the
 project's own checks (floorplan and scan targets, scan shift through every
 chain of the slice, the four-state reset simulation), and each of those own
-checks once on a bad input, where it must fail. It took 9 minutes on a
-clean clone of commit 24aca79 on this machine, beside a sign-off run.
+checks once on a bad input, where it must fail. It took 558 s (9 minutes) on a clean clone of commit 730c9cc on this
+machine with an empty HOME, beside release run `r5`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 at 8 threads), builds the hand-off views (`make views`), runs `signoff
@@ -136,9 +147,10 @@ every chain (`make scan-shift`), the four-state reset simulation, the SLVT
 share, the floorplan and scan targets of both levels, the clock insertion
 at the socket port registers (`make socket-insertion`), and the workload
 and reset tests on the final netlists (`make bench-netlist`). It takes
-several hours and runs outside CI: release run `r3` took 3 hours 28 minutes (19:42 to 23:10 UTC)
-(runs/r3.rst). The first, `r1`, was stopped in the top's layout, and `r2`
-was stopped early for the fixes that `r3` carries.
+several hours and runs outside CI: release run `r5` took 2 hours 53 minutes (03:09 to 06:02 UTC)
+(runs/r5.rst). Of the earlier ones, `r1` was stopped in the top's layout,
+`r2` early, `r3` ran whole with two changes made while it ran, and `r4`
+was started three times and stopped each time for a fix (runs/r4.rst).
 
 Other targets: `make slice-place`, `make slice-abstract`, `make top-place`,
 `make model`, `make pictures`, `make pin-table`. Set `THREADS` to pin the thread count (4 by
