@@ -235,3 +235,14 @@ The script's totals:
 The one failed step is ``views``, on the Liberty read-back above. Both
 levels are signed off by the tool in this run, from a clean checkout, at
 2 hours 53 minutes (03:09:33 to 06:02:14 UTC).
+
+The rows of ``runs/signoff.csv``
+--------------------------------
+
+The slice's rows come from the slice's second sign-off run with
+``--record`` above. The top's rows are still those of ``r3``: ``r5``'s top
+sign-off compared its figures with them and passed its record check (19 of
+19 items). A second run of the top's sign-off with ``--record`` into
+``build/signoff_record/lamar_sf`` was started at 05:10 at ``-j 4``, beside
+the first; it had passed every check but drc, which was still running,
+when this record was written at 06:28, so its figures are not in the file.
