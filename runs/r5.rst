@@ -240,9 +240,13 @@ The rows of ``runs/signoff.csv``
 --------------------------------
 
 The slice's rows come from the slice's second sign-off run with
-``--record`` above. The top's rows are still those of ``r3``: ``r5``'s top
-sign-off compared its figures with them and passed its record check (19 of
-19 items). A second run of the top's sign-off with ``--record`` into
-``build/signoff_record/lamar_sf`` was started at 05:10 at ``-j 4``, beside
-the first; it had passed every check but drc, which was still running,
-when this record was written at 06:28, so its figures are not in the file.
+``--record`` above. The top's come from a second run of the top's
+sign-off with ``--record`` into ``build/signoff_record/lamar_sf``, started
+at 05:10 at ``-j 4`` beside the first and ended at about 06:35:
+
+.. code-block:: text
+
+   SIGNOFF PASS lamar_sf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Before it, ``r5``'s own top sign-off had compared its figures with ``r3``'s
+rows and passed its record check (19 of 19 items).
