@@ -150,5 +150,11 @@ views-check-rejects: views-slice
 		$(VIEWS_SLICE)/lamar_sf_slice_ss.lib > $(VIEWS_REJECTS)/late_rst.lib
 	! cmp -s $(VIEWS_SLICE)/lamar_sf_slice_ss.lib $(VIEWS_REJECTS)/late_rst.lib
 	$(call views_reject,$(call VIEWS_LIBERTY_CHECK,$(VIEWS_REJECTS)/late_rst.lib,$(VIEWS_REJECTS)/late_rst),late_rst,the Liberty with 50 ps more setup on spn_rst_n)
+# 15 ps lies just past the bound: the written model differs from the
+# netlist by 3.5 ps at this input (release run r5's slice).
+	perl -0pe 's/(pin\("spn_prb_valid"\).*?setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)/$$1 . ($$2 + 15)/se' \
+		$(VIEWS_SLICE)/lamar_sf_slice_ss.lib > $(VIEWS_REJECTS)/late_prb.lib
+	! cmp -s $(VIEWS_SLICE)/lamar_sf_slice_ss.lib $(VIEWS_REJECTS)/late_prb.lib
+	$(call views_reject,$(call VIEWS_LIBERTY_CHECK,$(VIEWS_REJECTS)/late_prb.lib,$(VIEWS_REJECTS)/late_prb),late_prb,the Liberty with 15 ps more setup on spn_prb_valid)
 
 endif

@@ -10,13 +10,15 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 # Largest difference in ps between the Liberty model and the extracted
-# netlist, with derates off on both sides. The model's input constraints
-# already hold the SDC driving cell's delay into the port net, and the same
-# driver is placed in front of the model again, so each input differs by
-# about that delay (10.5 ps at most on run s8). A model written with the
-# clock's driving cell is off by about 25 ps on every arc, and one of
-# another corner by far more, so 15 ps still catches both.
-BOUND_PS = 15.0
+# netlist, with derates off on both sides. The model is written without any
+# driving cell, and both sides of the read-back drive the data inputs with
+# the SDC's cell, so what remains at an input is that driver's delay into
+# the model's pin capacitance against its delay into the port's real net
+# (6.2 ps at most on the routed slice of release run r5). A model written
+# with the clock's driving cell was off by 15 ps at every output on that
+# slice, and one written with the data inputs' drivers by 16.7 ps at
+# spn_prb_valid, so 10 ps catches both.
+BOUND_PS = 10.0
 
 
 class CheckError(Exception):

@@ -16,11 +16,12 @@ if {$::env(VIEWS_SIDE) eq "netlist"} {
     link_design lamar_sf_slice_model
 }
 
-# Constraints as the model was written: no driver on the clock. Budgets are
+# Constraints as the top uses the model: a driver on every data input, on
+# both sides, and none on the clock, as the model was written. Budgets are
 # read before the tree is declared, so that every port delay counts from the
 # clock edge and not from a register inside the netlist, which the model
 # side does not have.
-set ::timing_model_view 1
+set ::sdc_session readback
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 

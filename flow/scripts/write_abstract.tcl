@@ -23,8 +23,9 @@ if {$corner eq "tt"} {
 read_db $stage_dir/6_dpl.odb
 set_flow_options
 
-# The SDC leaves out the clock driver in this session.
-set ::timing_model_view 1
+# The SDC sets no driving cell in this session, since the model would
+# carry its delay in every arc from the port.
+set ::sdc_session model
 read_constraints $::env(SLICE_SDC)
 estimate_parasitics -placement
 

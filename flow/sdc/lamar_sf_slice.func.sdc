@@ -11,10 +11,23 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The session that writes the block's timing model leaves the clock driver
-# out, because write_timing_model would add its delay to every arc.
-if {![info exists ::timing_model_view] || !$::timing_model_view} {
+# write_timing_model adds a port's driving cell delay to every arc that it
+# writes from that port: the clock's to every arc, a data input's to that
+# input's setup and hold. The top drives the block with its own cells, so
+# the session that writes the model sets no driver at all (sdc_session
+# model). The model's read-back drives the data inputs on both of its
+# sides, as the top does, and leaves the clock ideal, as the model was
+# written (sdc_session readback). The flow and sign-off drive every input.
+if {![info exists ::sdc_session]} {
+    set ::sdc_session flow
+}
+if {$::sdc_session ni {flow model readback}} {
+    error "sdc_session is $::sdc_session, expected flow, model or readback"
+}
+if {$::sdc_session ne "model"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
+if {$::sdc_session eq "flow"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 10 [all_outputs]
