@@ -464,7 +464,12 @@ integration:
   They contain no abstract or Liberty model of the whole block. The
   read-back of the slice's Liberty against its extracted netlist differs
   at input ``spn_prb_valid`` by 16.7 ps in setup and 15.3 ps in hold,
-  against the check's bound of 15 ps (runs/r5.rst).
+  against the check's bound of 15 ps (runs/r5.rst). The cause was the
+  input's driving cell, which the model counted into its arcs. From
+  commit cf18d02 the views are written with no driving cell on any port;
+  in run r6 the read-back then differs by 6.2 ps at most against a bound of
+  10 ps, but r6's top fails its electrical check on one slew pin
+  (runs/r6.rst), so r5's views remain those of release 1.0.
 - The slice's hold at FF (+0.2 ps, into an SRAM's write data) rests on the
   SRAM's typical-only view and has no margin for it.
 

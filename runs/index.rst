@@ -497,3 +497,21 @@ after detailed routing the figures are on extracted parasitics.
      - 0; 0 router markers at both levels
      - SIGNOFF PASS at both levels; own checks pass but the views' Liberty read-back (1.7 ps over its bound); 32,476, 4,913 (slice); 25,580, 3,723 (spine)
      - `r5 <r5.rst>`_
+   * - ``s18``
+     - slice, cf18d02 with a 165 ps FF window (``offset_ff``), 4 threads
+     - to the ECO, which stopped in its hold repair (RSZ-3009)
+     - -19.7 before the ECO, +7.4 in its setup repair
+     - 
+     - -15.6 (FF, before the ECO)
+     - 
+     - 2,845 hold-chain cells (2,617 at 150 ps); not finished
+     - `r6 <r6.rst>`_
+   * - ``r6``
+     - both, cf18d02, ``make signoff`` from a clean clone
+     - every step
+     - +3.3 (slice), +9.9 (top)
+     - 0
+     - +0.2 (FF, slice), +3.5 (FF, top)
+     - 0; 0 violations at both levels
+     - SIGNOFF PASS lamar_sf_slice; SIGNOFF FAIL lamar_sf on electrical (1 pin, 353.8 ps at SS); views' Liberty read-back and every other own check pass
+     - `r6 <r6.rst>`_

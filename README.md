@@ -26,10 +26,20 @@ read them, which the record states). The tool's verdicts:
 `SIGNOFF PASS lamar_sf` (29 checks pass, levels among them): both
 levels are signed off. One of the project's own checks failed in that run: the
 read-back of the slice's Liberty against its extracted netlist (`make
-views`), by 1.7 ps over its 15 ps bound at one input. It stands in
-[signoff/pending](signoff/pending) with the two other own items that are
-open (the slice's clock insertion against the plan's 150 ps, and the
-different-set update rate).
+views`), by 1.7 ps over its 15 ps bound at one input.
+
+After the release, commit cf18d02 writes the slice's timing views with no
+driving cell on any port and tightens the read-back's bound to 10 ps.
+Release run `r6` ([runs/r6.rst](runs/r6.rst)), `make signoff` on a clean
+clone of cf18d02 (2026-12-22, 09:51 to 12:42 UTC), passed the read-back
+(+6.2 ps at most) and every other own check, and gave `SIGNOFF PASS
+lamar_sf_slice`, but `SIGNOFF FAIL lamar_sf` on the electrical check: one
+pin at 353.8 ps against 320 ps at SS, left by the top ECO's second hold
+round, which the new views made necessary. So main after 1.0 is not
+signed off at the top; release 1.0 stays 42101b3, and the figures below
+stay `r5`'s. The miss stands in [signoff/pending](signoff/pending) with
+the two other open own items (the slice's clock insertion against the
+plan's 150 ps, and the different-set update rate).
 
 ## Targets
 
@@ -76,12 +86,14 @@ the top's sign-off passes whole (drc, drop, levels and every other check), flat 
 project's own checks listed under "Building and testing" but one.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and
-cause: the Liberty read-back of `make views` (1.7 ps over its bound at
-`spn_prb_valid`); the slice's clock insertion (230.4 ps at SS) against the
+cause: at main's head, the top's electrical check in `r6` (one slew pin,
+353.8 ps at SS; the Liberty read-back that failed in `r5` passes there);
+the slice's clock insertion (230.4 ps at SS) against the
 plan's 150 ps; the different-set update rate; and the partition budgets,
 which flat timing confirms but which were not set again from it (the FF
 offset of slices 6 and 7, 152.8 ps after the spine's mean, is 2.8 ps past
-the plan's 150 ps window). The slice's hold at FF (+0.2 ps) and flat
+the plan's 150 ps window; run `s18` with a 165 ps window stopped in the
+slice ECO's hold repair on a tool error, RSZ-3009). The slice's hold at FF (+0.2 ps) and flat
 timing's setup at SS (+3.3 ps) pass with little margin.
 
 The slice's last two misses closed in this release. Every ECO route from
