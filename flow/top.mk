@@ -136,10 +136,11 @@ $(eval $(call top_inputs,cts,$(TOP_BUILD)/6_place.odb flow/scripts/top_cts.tcl $
 $(eval $(call top_inputs,grt,$(TOP_BUILD)/7_cts.odb flow/scripts/top_grt.tcl $(TOP_LATE),))
 $(eval $(call top_inputs,route,$(TOP_BUILD)/8_grt.odb flow/scripts/top_route.tcl $(TOP_LATE),))
 $(eval $(call top_inputs,eco,$(TOP_BUILD)/9_route.odb flow/scripts/top_eco.tcl $(TOP_LATE),))
-$(eval $(call top_inputs,final,$(TOP_BUILD)/9_eco.odb flow/scripts/top_final.tcl $(TOP_LATE),))
+$(eval $(call top_inputs,vt,$(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.spef flow/scripts/top_vt.tcl flow/scripts/vt_swap.tcl $(TOP_LATE),))
+$(eval $(call top_inputs,final,$(TOP_BUILD)/9_vt.odb flow/scripts/top_final.tcl $(TOP_LATE),))
 $(eval $(call top_inputs,gds,$(TOP_BUILD)/final.def $(SLICE_GDS) $(SLICE_LEF) flow/scripts/top_gds_check.py flow/scripts/slice_gds_check.py,))
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-vt top-final top-gds
 
 # Clock tree, balance against the slices' views, repair
 top-cts: $(TOP_BUILD)/7_cts.odb
@@ -168,6 +169,19 @@ top-eco: $(TOP_BUILD)/9_eco.odb
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/.eco.sum
 	$(TOP_OPENROAD) flow/scripts/top_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/9_eco.log
+
+# Flavour swaps for what the ECO leaves over the slew limit, then for hold
+top-vt: $(TOP_BUILD)/9_vt.odb
+	@grep -hE "^vt(_before|_after)?: " $(TOP_BUILD)/logs/9_vt.log
+
+$(TOP_BUILD)/9_eco.spef: $(TOP_BUILD)/9_eco.odb
+
+$(TOP_BUILD)/9_vt.odb: $(TOP_BUILD)/.vt.sum
+	set -o pipefail; mkdir -p $(TOP_BUILD)/logs; rm -f $(TOP_BUILD)/9_vt_slew.odb; \
+	( export QT_QPA_PLATFORM=offscreen && \
+	  VT_PHASE=slew openroad -no_init -no_splash -threads $(THREADS) -exit flow/scripts/top_vt.tcl && \
+	  VT_PHASE=hold openroad -no_init -no_splash -threads $(THREADS) -exit flow/scripts/top_vt.tcl ) \
+	  2>&1 | tee $(TOP_BUILD)/logs/9_vt.log
 
 # Fill, final database, netlist, extraction and timing
 TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef

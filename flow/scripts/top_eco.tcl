@@ -54,6 +54,7 @@ set clean [expr {[worst ss max] >= 0 && [worst ss min] >= 0 && [worst ff max] >=
 if {$clean} {
     puts "eco: timing and electrical limits met on the routed database, no change"
     file copy -force $build/9_route.odb $build/9_eco.odb
+    file copy -force $build/eco_before.spef $build/9_eco.spef
     exit
 }
 
@@ -218,4 +219,5 @@ for {set round 1} {$round <= 2} {incr round} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [sta::max_fanout_violation_count]]
 }
-
+# The vt stage swaps flavours on these wires and reads their extraction.
+file copy -force $build/$after_name.spef $build/9_eco.spef

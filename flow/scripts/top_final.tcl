@@ -1,7 +1,7 @@
 # Top fill, final database and timing on extracted parasitics
 source flow/scripts/top_corners.tcl
 
-load_stage 9_eco
+load_stage 9_vt
 
 # Fill in every flavour, decaps first
 set fill {}

@@ -199,6 +199,11 @@ proc vt_swap_slew {} {
     set left {}
     set swapped {}
     foreach pin $pins {
+        # A port has no driver in the block to swap
+        if {![string match */* $pin]} {
+            lappend left $pin
+            continue
+        }
         set driver [net_driver_of_pin $pin]
         if {$driver ne "NULL" && [dict exists $swapped [$driver getName]]} {
             continue
