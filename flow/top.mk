@@ -165,7 +165,7 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/.route.sum
 
 # Repair on extracted parasitics and an incremental route
 top-eco: $(TOP_BUILD)/9_eco.odb
-	@grep -hE "^eco(_before|_after|_after2)?: " $(TOP_BUILD)/logs/9_eco.log
+	@grep -hE "^eco(_before|_after[0-9]*)?: " $(TOP_BUILD)/logs/9_eco.log
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/.eco.sum
 	$(TOP_OPENROAD) flow/scripts/top_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/9_eco.log

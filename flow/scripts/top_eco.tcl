@@ -82,18 +82,30 @@ proc net_terms {net} {
 # left, on that route's extraction, where every net the first round made is
 # extracted, and routes again. It runs only when the first round's
 # extraction shows a hold, slew or capacitance violation.
-for {set round 1} {$round <= 2} {incr round} {
-    if {$round == 2} {
-        if {[worst ss min] >= 0 && [worst ff min] >= 0 && [sta::max_slew_violation_count] == 0
+#
+# Each round routes every signal net again, clock nets too, so a net that
+# the round did not touch can still come out longer. In release run r7 the
+# second round left 15 pins over the slew limit (a scan-enable net of 63
+# loads at up to 323.8 ps, whose driver was a BUFx24 already) and a shift
+# path at -2.8 ps of hold at FF, whose capture clock's leaf wire had
+# changed; r6's second round had left one slew pin. Rounds therefore go on,
+# up to four, until a route's extraction is clean, and from the second
+# round on the hold repair aims 10 ps over the limit (5 ps in the first),
+# since r7's second route moved hold by 7.8 ps against its estimate.
+set max_rounds 4
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    if {$round >= 2} {
+        if {[worst ss max] >= 0 && [worst ff max] >= 0
+                && [worst ss min] >= 0 && [worst ff min] >= 0 && [sta::max_slew_violation_count] == 0
                 && [sta::max_capacitance_violation_count] == 0} {
             break
         }
-        puts "eco: a second round for what the first left"
+        puts "eco: round $round for what the last route left"
         # The round's placement estimates serve the nets that it changes;
-        # every other net keeps the first round's extraction.
+        # every other net keeps the last round's extraction.
         estimate_parasitics -placement
         foreach corner {ss ff} {
-            read_spef -corner $corner $build/eco_after.spef
+            read_spef -corner $corner $build/$after_name.spef
         }
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -134,7 +146,7 @@ for {set round 1} {$round <= 2} {incr round} {
     # As in the clock tree stage, HB4xp67 may serve for hold.
     set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
+    repair_timing -hold -hold_margin [expr {$round == 1 ? 5 : 10}] -max_buffer_percent 20 -verbose
     set_dont_use $hold_cells
 
     foreach inst [$block getInsts] {
@@ -212,7 +224,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
     # Written ahead of extraction, which drops the router's patches
     write_stage 9_eco
-    set after_name [expr {$round == 1 ? "eco_after" : "eco_after2"}]
+    set after_name [expr {$round == 1 ? "eco_after" : "eco_after$round"}]
     read_extracted $after_name
     report_corners $after_name
     puts [format "$after_name: %d slew, %d capacitance, %d fanout violations" \

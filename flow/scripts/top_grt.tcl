@@ -27,7 +27,12 @@ report_corners grt_routed
 foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
 }
-repair_design
+# The detailed route lengthens nets over their global route, and in release
+# run r7 repair to the limit here left 230 pins over it once routed and
+# extracted, which the ECO then had to repair and route again. The repair
+# here therefore aims 20% under the slew and capacitance limits, as the
+# ECO's own repair does.
+repair_design -slew_margin 20 -cap_margin 20
 foreach port {scan_en test_mode} {
     set_case_analysis 0 [get_ports $port]
 }
