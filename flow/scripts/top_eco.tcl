@@ -71,6 +71,89 @@ proc net_terms {net} {
     }
     return [lsort $terms]
 }
+# Nets whose slew is lost in the wire
+# In release run r7 and run t11 the scan-enable net of one response
+# queue's 63 flops (net2574) reached 320 to 326 ps at its loads after each
+# ECO route, while its driver, a BUFx24, gave 27 ps at its own pin: the
+# net's 10.8 fF of wire carries 173 resistor segments of 5.2 kOhm together.
+# repair_design left it in every round, and no flavour swap mends it. Each
+# such net (at least 2 x group loads, a load over the threshold, the
+# driver's own slew under half of that load's) has its loads split into
+# groups of at most group by location, each behind a BUFx4 at the group's
+# centre, on the net's own driver. Returns the number of buffers.
+proc wire_slew_groups {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [wire_slew_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [wire_slew_groups [lrange $sorted $half end] $size]]
+}
+proc split_wire_slew_nets {threshold_ps group} {
+    set made 0
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] < 2 * $group} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm $loads {
+            set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+            if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst <= $threshold_ps} {
+            continue
+        }
+        set own [get_property [sta::find_pin [$driver getName]] slew_max]
+        if {$own eq "" || $own eq "INF" || $own >= $worst / 2} {
+            continue
+        }
+        set items {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend items [list $x $y $iterm]
+        }
+        foreach items_group [wire_slew_groups $items $group] {
+            set x 0
+            set y 0
+            foreach item $items_group {
+                incr x [lindex $item 0]
+                incr y [lindex $item 1]
+            }
+            set n [llength $items_group]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
+                -load_pins [lmap item $items_group {sta::find_pin [[lindex $item 2] getName]}] \
+                -location [list [ord::dbu_to_microns [expr {$x / $n}]] [ord::dbu_to_microns [expr {$y / $n}]]] \
+                -buffer_name wire_slew -net_name wire_slew_net
+            incr made
+        }
+        incr nets
+        puts [format "eco: wire slew, %s: %d loads up to %.1f ps, driver %.1f ps, split" \
+            [$net getName] [llength $loads] $worst $own]
+    }
+    puts "eco: wire slew, $nets nets split by $made buffers"
+    return $made
+}
+
 # Rounds
 # The hold repair judges the nets that repair_design changed by their
 # placement estimates. In run t10 (round one alone) it ended at +5.7 ps by
@@ -135,6 +218,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     foreach port {scan_en test_mode} {
         unset_case_analysis [get_ports $port]
     }
+    split_wire_slew_nets 256 16
     # Placement estimates of the new nets leave out the detours of routing, so
     # the repair aims 20% under the slew and capacitance limits on the nets
     # that it changes.
