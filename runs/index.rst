@@ -515,3 +515,48 @@ after detailed routing the figures are on extracted parasitics.
      - 0; 0 violations at both levels
      - SIGNOFF PASS lamar_sf_slice; SIGNOFF FAIL lamar_sf on electrical (1 pin, 353.8 ps at SS); views' Liberty read-back and every other own check pass
      - `r6 <r6.rst>`_
+   * - ``s19``
+     - slice, b324e77 placement, clock-tree variants cut after the tree (2 threads)
+     - clock tree, before the hold chains
+     - 
+     - 
+     - 
+     - 
+     - mean insertion at SS 258.0 ps as built, 263.4 without the port buffer, 223.1 in SLVT, 240.1 and 246.4 with a level fewer (spread 68 and 66 ps)
+     - `s19 <s19.rst>`_
+   * - ``s20``
+     - slice, b324e77 with every clock-tree cell in SLVT, 4 threads
+     - final
+     - +5.6
+     - 0
+     - +2.7 (FF)
+     - 0 markers
+     - final insertion 221.8 ps at SS (r7: 230.4), 158.7 ps at FF (156.4); 2,622 hold-chain cells (2,617); 12 slew pins left; not taken
+     - `s19 <s19.rst>`_
+   * - ``r7``
+     - both, b324e77, ``make signoff`` from a clean clone
+     - every step
+     - +3.3 (slice), +7.8 (top)
+     - 0
+     - +0.2 (FF, slice), -2.8 (FF, top)
+     - 0; 0 violations at both levels
+     - SIGNOFF PASS lamar_sf_slice; SIGNOFF FAIL lamar_sf on slack (hold -2.8 ps at FF, a scan shift path) and electrical (7 pins, 323.8 ps at SS, one scan-enable net); flat timing fails on the same hold path; every other own check passes
+     - `r7 <r7.rst>`_
+   * - ``t11``
+     - top, c66707f on ``r7``'s slice (global-route repair 20% under the limits; ECO rounds until clean)
+     - ECO, stopped in its third round
+     - +6.2
+     - 0
+     - +9.1 (FF)
+     - 0 markers
+     - slew pins before the ECO 26 (``r7``: 230); 14 after the second round, all on the scan-enable net of ``r7``
+     - `t11 <t11.rst>`_
+   * - ``t12``
+     - top, 57a4c61 (nets whose slew is lost in the wire split in each ECO round) on ``t11``'s route
+     - GDS; sign-off ``--only slack,electrical,clocks,routing``
+     - +8.6
+     - 0
+     - +8.0 (FF)
+     - 0 markers
+     - ECO converged in its fourth and last round (hold -6.0, -6.5 ps at FF after rounds 2 and 3); 0 slew pins from round 2; sign-off: slack, routing and clocks pass, every electrical item passes (the check fails only on the unused pending row)
+     - `t11 <t11.rst>`_

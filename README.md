@@ -35,11 +35,40 @@ clone of cf18d02 (2026-12-22, 09:51 to 12:42 UTC), passed the read-back
 (+6.2 ps at most) and every other own check, and gave `SIGNOFF PASS
 lamar_sf_slice`, but `SIGNOFF FAIL lamar_sf` on the electrical check: one
 pin at 353.8 ps against 320 ps at SS, left by the top ECO's second hold
-round, which the new views made necessary. So main after 1.0 is not
-signed off at the top; release 1.0 stays 42101b3, and the figures below
-stay `r5`'s. The miss stands in [signoff/pending](signoff/pending) with
-the two other open own items (the slice's clock insertion against the
-plan's 150 ps, and the different-set update rate).
+round, which the new views made necessary.
+
+Commit b324e77 added a top vt stage after the ECO (drivers of pins over
+the slew limit to SLVT on the routed wires). Release run `r7`
+([runs/r7.rst](runs/r7.rst)), `make signoff` on a clean clone of b324e77
+(2026-12-22, 15:40 to 18:43 UTC), gave `SIGNOFF PASS lamar_sf_slice`
+again and `SIGNOFF FAIL lamar_sf` on slack (hold -2.8 ps at FF on a scan
+shift path) and electrical (7 pins up to 323.8 ps at SS, all on one
+scan-enable net whose slew is lost in its wire, which no flavour swap
+mends). Flat timing failed on the same hold path; every other own check
+passed. The top's route in `r7` was not the one of `r6` although the
+stages before the ECO had the same inputs; why was not traced.
+
+Two commits after `r7` change the top's flow, tried on `r7`'s slice in
+runs `t11` and `t12` ([runs/t11.rst](runs/t11.rst)), neither a clean
+`make signoff`: c66707f (repair at global route 20% under the slew and
+capacitance limits, which took the slew pins after routing from 230 to
+26, and ECO rounds until a route's extraction is clean, up to four) and
+57a4c61 (each round splits nets whose slew is lost in the wire, which
+ended the slew misses). In `t12` the ECO met setup, hold and slew only in
+its fourth and last round (hold at FF -6.0 and -6.5 ps after the second
+and third): each round routes every net again, and the hold of inputs
+that reach the slices over long wires moves by more than the rounds'
+margin. `signoff run --only slack,electrical,clocks,routing` on `t12`'s
+final database passed slack (setup +9.0 ps, hold +8.4 ps), clocks,
+routing and every electrical item; its other checks were not run. Flat
+timing on `t12` missed hold by 0.4 ps at FF on two cluster inputs of the
+southern slices, the budgets item below.
+
+So main after 1.0 is not signed off at the top; release 1.0 stays
+42101b3, and the figures below stay `r5`'s. The misses stand in
+[signoff/pending](signoff/pending) with the other open own items (the
+slice's clock insertion against the plan's 150 ps, and the different-set
+update rate).
 
 ## Targets
 
@@ -78,23 +107,26 @@ Murphi models, the RTL of both levels at full size (frozen from commit
 runs asked for since, review findings L4 and L5), the testbench with
 its reference model (coverage and the mutants pass in both sign-off runs),
 the constraints for both modes, the flow of both levels from RTL to GDS
-with scan, clock trees, routing, ECO stages and, at the slice, a
-threshold-voltage stage, and one `make signoff` from a clean checkout that
+with scan, clock trees, routing, ECO stages and threshold-voltage stages
+(the top's since b324e77), and one `make signoff` from a clean checkout that
 ran every step (`r5`). In `r5`: the slice's sign-off passes whole
 (routing, slew, clock slew, drc, lvs, drop, `rtl` and every other check),
 the top's sign-off passes whole (drc, drop, levels and every other check), flat timing at both corners in both modes, and the
 project's own checks listed under "Building and testing" but one.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and
-cause: at main's head, the top's electrical check in `r6` (one slew pin,
-353.8 ps at SS; the Liberty read-back that failed in `r5` passes there);
-the slice's clock insertion (230.4 ps at SS) against the
-plan's 150 ps; the different-set update rate; and the partition budgets,
-which flat timing confirms but which were not set again from it (the FF
-offset of slices 6 and 7, 152.8 ps after the spine's mean, is 2.8 ps past
-the plan's 150 ps window; run `s18` with a 165 ps window stopped in the
-slice ECO's hold repair on a tool error, RSZ-3009). The slice's hold at FF (+0.2 ps) and flat
-timing's setup at SS (+3.3 ps) pass with little margin.
+cause: at main's head, the top's slack and electrical checks and flat
+timing in `r7` (hold -2.8 ps at FF; 7 slew pins at up to 323.8 ps), with
+the fixes of runs `t11` and `t12` not yet in a clean `make signoff`; the
+slice's clock insertion (230.4 ps at SS in `r5` and `r7`) against the
+plan's 150 ps, where runs `s19` and `s20` tried five trees without reaching
+it ([runs/s19.rst](runs/s19.rst)); the different-set update rate; and the
+partition budgets, which flat timing confirms but which were not set again
+from it (the FF offset of slices 6 and 7, 152.8 ps after the spine's mean
+in `r5`, is 2.8 ps past the plan's 150 ps window; run `s18` with a 165 ps
+window stopped inside `repair_timing -hold` of the slice ECO on a tool
+error, RSZ-3009). The slice's hold at FF (+0.2 ps) and flat timing's setup
+at SS (+3.3 ps) pass with little margin.
 
 The slice's last two misses closed in this release. Every ECO route from
 run `s10` to `r3` left its markers at one SRAM corner; routing blockages
