@@ -120,7 +120,7 @@ slice-abstract: slice-place
 		ABSTRACT_CORNER=ss $(SLICE_OPENROAD) flow/scripts/write_abstract.tcl && \
 		ABSTRACT_CORNER=tt $(SLICE_OPENROAD) flow/scripts/write_abstract.tcl && \
 		ABSTRACT_CORNER=ff $(SLICE_OPENROAD) flow/scripts/write_abstract.tcl,\
-		$(SLICE_DIR)/6_dpl.odb $(SLICE_COMMON) $(SLICE_SDC) flow/scripts/write_abstract.tcl,\
+		$(SLICE_DIR)/6_dpl.odb $(SLICE_COMMON) $(SLICE_SDC) flow/scripts/write_abstract.tcl flow/scripts/view_derate.tcl,\
 		$(SLICE_DIR)/abstract/lamar_sf_slice.lef $(SLICE_DIR)/abstract/lamar_sf_slice_ss.lib \
 			$(SLICE_DIR)/abstract/lamar_sf_slice_tt.lib $(SLICE_DIR)/abstract/lamar_sf_slice_ff.lib)
 
@@ -224,7 +224,7 @@ slice-abstract-grt: slice-grt
 			ABSTRACT_CORNER=$$corner $(SLICE_GRT_VIEW_OPENROAD) flow/scripts/slice_abstract_grt.tcl || exit 1; \
 		done,\
 		$(SLICE_DIR)/8_grt.odb $(SLICE_COMMON) $(SLICE_SDC) \
-			flow/scripts/write_abstract.tcl flow/scripts/slice_abstract_grt.tcl,\
+			flow/scripts/write_abstract.tcl flow/scripts/view_derate.tcl flow/scripts/slice_abstract_grt.tcl,\
 		$(SLICE_DIR)/abstract_grt/lamar_sf_slice.lef $(SLICE_DIR)/abstract_grt/lamar_sf_slice_ss.lib \
 			$(SLICE_DIR)/abstract_grt/lamar_sf_slice_tt.lib $(SLICE_DIR)/abstract_grt/lamar_sf_slice_ff.lib)
 
@@ -243,7 +243,7 @@ slice-abstract-final: slice-final
 			$(SLICE_VIEW_OPENROAD) flow/scripts/slice_abstract_final.tcl || exit 1; \
 		done,\
 		$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_COMMON) $(SLICE_SDC) \
-			flow/scripts/write_abstract.tcl flow/scripts/slice_abstract_final.tcl,\
+			flow/scripts/write_abstract.tcl flow/scripts/view_derate.tcl flow/scripts/slice_abstract_final.tcl,\
 		$(SLICE_DIR)/abstract_final/lamar_sf_slice.lef $(SLICE_DIR)/abstract_final/lamar_sf_slice_ss.lib \
 			$(SLICE_DIR)/abstract_final/lamar_sf_slice_tt.lib $(SLICE_DIR)/abstract_final/lamar_sf_slice_ff.lib)
 

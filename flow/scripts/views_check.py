@@ -10,14 +10,21 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 # Largest difference in ps between the Liberty model and the extracted
-# netlist, with derates off on both sides. The model is written without any
-# driving cell, and both sides of the read-back drive the data inputs with
-# the SDC's cell, so what remains at an input is that driver's delay into
-# the model's pin capacitance against its delay into the port's real net
-# (6.2 ps at most on the routed slice of release run r5). A model written
-# with the clock's driving cell was off by 15 ps at every output on that
-# slice, and one written with the data inputs' drivers by 16.7 ps at
-# spn_prb_valid, so 10 ps catches both.
+# netlist. The model's setup and hold values carry the SDC's derates
+# (flow/scripts/view_derate.tcl), since write_timing_model sets them aside
+# and the top cannot add them back to a check inside the block; so inputs
+# are compared with derates on both sides. Its clock-to-output tables are
+# written without derates and the top derates them as cell delays, so
+# outputs are compared with derates off on both sides. The model is written
+# without any driving cell, and both sides of the read-back drive the data
+# inputs with the SDC's cell, so what remains at an input is that driver's
+# delay into the model's pin capacitance against its delay into the port's
+# real net (6.2 ps at most on the routed slice of release run r5). A model
+# written with the clock's driving cell was off by 15 ps at every output on
+# that slice, and one written with the data inputs' drivers by 16.7 ps at
+# spn_prb_valid, so 10 ps catches both. Without the derates in its checks
+# the model was optimistic by up to 20.7 ps at FF and 39.8 ps at SS on the
+# routed slice of release run r7 (view_derate's own report).
 BOUND_PS = 10.0
 
 
@@ -437,18 +444,17 @@ def check_liberty(args):
     if missing:
         raise CheckError(f'the two timing sessions report different ports: {missing[:5]}')
 
-    # The bound holds without derates, which the model is written without.
-    # The derated figures show what the top's derates do not add back to
-    # the model's setup and hold values, and the model's single
-    # clock-to-output table stands for the shortest path as well.
+    # Inputs are bounded with derates, outputs without (see BOUND_PS). The
+    # other figures are for the record: the model's single clock-to-output
+    # table stands for the shortest path as well.
     lines = []
     for label, column, direction, bounded in (
-            ('input setup', 'setup_underated', 'input', True),
-            ('input hold', 'hold_underated', 'input', True),
+            ('input setup with derates', 'setup', 'input', True),
+            ('input hold with derates', 'hold', 'input', True),
             ('output clock-to-output, latest', 'setup_underated', 'output', True),
             ('output clock-to-output, earliest', 'hold_underated', 'output', False),
-            ('input setup with derates', 'setup', 'input', False),
-            ('input hold with derates', 'hold', 'input', False),
+            ('input setup without derates', 'setup_underated', 'input', False),
+            ('input hold without derates', 'hold_underated', 'input', False),
             ('output latest with derates', 'setup', 'output', False)):
         worst = compare(netlist, model, column, direction, problems, bounded)
         if worst is None:

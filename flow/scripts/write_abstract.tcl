@@ -36,3 +36,7 @@ if {$corner eq "ss"} {
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design \
     $abstract_dir/${design}_$corner.lib
+
+# The model's setup and hold values with the SDC's derates (see the script)
+source flow/scripts/view_derate.tcl
+derate_model_checks $abstract_dir/${design}_$corner.lib
