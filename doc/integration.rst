@@ -445,6 +445,25 @@ final database at SS, so that every port delay names its reference
 register. ``make views-check`` reads the slice's abstract back against its
 layout and its Liberty at SS against the extracted netlist.
 
+OpenSTA's ``write_timing_model`` sets the SDC's timing derates aside while
+it times the model, so its setup and hold values are the plain difference
+of the data path and the capture clock inside the slice, while the slice's
+own timing and flat timing derate both (0.95 early, 1.05 late). Through an
+input's hold chain and a gated clock leaf that difference reached 18.3 ps
+at FF (``clu_upd_data[45]``: -42.3 ps in the model, -24.0 ps derated), and
+the top cannot add it back to a check inside a block. From commit 922f891
+the flow times every data input of the model once more, first without the
+derates, where all 564 values must come back within 0.5 ps, and then with
+them, and writes the derated values into the Liberty
+(``flow/scripts/view_derate.tcl``). On run r7's slice the derates tighten
+the checks by up to 20.7 ps at FF and 39.8 ps at SS, and the read-back
+then differs by +6.5 and -5.6 ps with derates on both sides (run t13). The
+model's clock-to-output tables are left as written: one table, the slowest
+path without derate, stands for both checks, and the top derates it as a
+cell delay. For hold at a receiver of a slice output the model is
+therefore optimistic, by up to 22.9 ps at SS in the read-back
+(``scan_out[1]``); flat timing is the check that covers those paths.
+
 The SRAM is the platform's ``fakeram_256x128``. It has only a typical
 timing view and no layout, so it is an empty cell in both layouts. The chip
 team must replace it with the production memory of the same pins before

@@ -905,11 +905,34 @@ budgets:
      - 7.5 ps (``scan_in[23]`` into ``u_slice2``), 9.4 ps on a cluster
        input (``clu6_upd_data[45]`` into ``u_slice6``)
 
-The FF offset of the southern rows passes the window by 2.8 ps, and the
-boundary's hold is still met by 7.5 ps; why the margin absorbs it was not
-traced path by path. The one set of budgets therefore holds in all eight placements as
-measured; they were not set again from these figures, since a wider FF
-window (165 ps) means a new slice build, which no run has made yet.
+The FF offset of the southern rows passes the window by 2.8 ps, and in
+``r5`` the boundary's hold was still met by 7.5 ps. Run ``t13`` traced why
+(runs/t13.rst): OpenSTA's ``write_timing_model`` sets the SDC's derates
+aside, so the slice's views held every input's setup and hold value
+without them, up to 20.7 ps looser at FF and 39.8 ps at SS than the
+slice's own derated timing, and the top's hold repair fixed paths into
+the slices against those looser values. The margin was the views' error,
+not a margin of the budgets. On ``t12``'s top, whose repair saw the same
+views, flat timing missed hold by 0.4 ps at FF on ``clu6_upd_data[45]``.
+
+From commit 922f891 the views carry the derates in their checks
+(``flow/scripts/view_derate.tcl``), so the top sees each path into a
+slice as flat timing does. The budgets are then split between the levels
+as follows, and one set holds in all eight placements:
+
+- The slice takes up to 150 ps of the FF offset, by its minimum input
+  delays of -150 ps and the hold chains they give (unchanged).
+- The top takes what a placement's offset has beyond that, path by path,
+  by its own hold repair on the derated views: 2.8 ps in the southern row
+  in ``r5``. The top's tree gives every row one arrival at SS, so the
+  remainder is the same in both slices of a row.
+
+Flat timing on the top of ``t13`` (built on the derated views, with
+``r7``'s slice) meets hold at FF across every boundary by 11.7 ps or more
+(``clu6_upd_data[6]`` into ``u_slice6``), and by 15.0 ps on the cluster
+inputs of slices 4 and 5. The window itself was not widened: a 165 ps
+window (run ``s18``) needed 228 more chain cells in every slice and
+stopped inside ``repair_timing -hold`` on a tool error.
 
 Power
 -----

@@ -560,3 +560,12 @@ after detailed routing the figures are on extracted parasitics.
      - 0 markers
      - ECO converged in its fourth and last round (hold -6.0, -6.5 ps at FF after rounds 2 and 3); 0 slew pins from round 2; sign-off: slack, routing and clocks pass, every electrical item passes (the check fails only on the unused pending row)
      - `t11 <t11.rst>`_
+   * - ``t13``
+     - top, 922f891 (slice views with derated checks) on ``r7``'s slice, 6 threads
+     - GDS; flat timing
+     - +6.8
+     - 0
+     - +9.3 (FF)
+     - 0 markers
+     - ECO met everything in its third round; flat timing met at SS and FF in both modes, boundary hold 11.7 ps at FF (``t12``: -0.4 ps)
+     - `t13 <t13.rst>`_
