@@ -472,31 +472,30 @@ tape-out.
 What has not been checked
 -------------------------
 
-Both levels are signed off in release run r5 (``SIGNOFF PASS`` from the
-sign-off command at each level). The README and the pending list give
-every open item with its figure, and these are the ones that matter to
-integration:
+Both levels are signed off in release run r8 (``SIGNOFF PASS`` from the
+sign-off command at each level, runs/r8.rst), the views of that run read
+back within their bounds, and flat timing across both levels is met at SS
+and FF in both modes. The README and the pending list give every open
+item with its figure, and these are the ones that matter to integration:
 
 - The SRAM model is typical only. Every timing figure that passes through
   an SRAM is an estimate, at every corner, and so is the SRAMs' power.
-- The views are those of release run r5 (``make views`` in that run).
-  They contain no abstract or Liberty model of the whole block. The
-  read-back of the slice's Liberty against its extracted netlist differs
-  at input ``spn_prb_valid`` by 16.7 ps in setup and 15.3 ps in hold,
-  against the check's bound of 15 ps (runs/r5.rst). The cause was the
-  input's driving cell, which the model counted into its arcs. From
-  commit cf18d02 the views are written with no driving cell on any port;
-  in run r6 the read-back then differs by 6.2 ps at most against a bound of
-  10 ps, but r6's top fails its electrical check on one slew pin
-  (runs/r6.rst), so r5's views remain those of release 1.0.
+- The views contain no abstract or Liberty model of the whole block.
+- The slice's Liberty carries derated setup and hold values (see above),
+  but its clock-to-output tables are the slowest path without derate and
+  stand for both checks; for hold at a receiver of a slice output it is
+  optimistic by up to 22.9 ps at SS against the extracted netlist. In r8
+  every such path across a slice boundary has 91.7 ps of hold or more at
+  FF in flat timing.
 - The slice's hold at FF (+0.2 ps, into an SRAM's write data) rests on the
   SRAM's typical-only view and has no margin for it.
 
 Figures and their runs
 ----------------------
 
-Every figure below is from release run r5 (``make signoff`` on a clean
-clone of 42101b3, runs/r5.rst) unless another run is named.
+Every figure below is from release run r8 (``make signoff`` on a clean
+clone of 922f891, release commit d58708b, runs/r8.rst) unless another run
+is named.
 
 .. list-table::
    :header-rows: 1
@@ -506,67 +505,68 @@ clone of 42101b3, runs/r5.rst) unless another run is named.
      - Run
    * - slice setup at SS
      - +3.3 ps; sign-off's slack check passes at every corner
-     - r5
+     - r8
    * - slice hold
      - +18.7 ps at SS, +0.2 ps at FF
-     - r5
+     - r8
    * - slice markers, shorts, DRC
      - 0 router markers; routing, lvs and drc pass
-     - r5
+     - r8
    * - slice slew
-     - no pin over 320 ps at any corner
-     - r5
+     - no pin over 320 ps at any corner (worst 299.8 ps at SS)
+     - r8
    * - slice hold chains
-     - not counted in r5; 2,617 SLVT ``BUFx2`` cells at 130 inputs in r3
-     - r3
+     - 2,617 SLVT ``BUFx2`` cells at 130 inputs
+     - r8
    * - slice clock insertion at its registers
      - mean 230.4 ps (214.8 to 249.8) at SS, mean 156.4 ps (141.7 to
        170.0) at FF, against the plan's 150 ps
-     - r5
+     - r8
    * - slice clock slew
      - 57.6 ps at TT in sign-off (limit 60 ps), 68.5 ps at SS in the
        flow's report
-     - r5
+     - r8
    * - top setup at SS
-     - +5.1 ps; sign-off's slack check passes at every corner
-     - r5
+     - +9.9 ps in sign-off, +9.3 ps in the final stage; sign-off's slack
+       check passes at every corner
+     - r8
    * - top hold
-     - +17.5 ps at SS, +3.3 ps at FF
-     - r5
+     - +21.8 ps at SS, +7.7 ps at FF
+     - r8
    * - top markers and slew
-     - 0 markers; no pin over the slew limit
-     - r5
+     - 0 markers; no pin over the slew limit (worst 297.6 ps at SS)
+     - r8
    * - socket port registers, clock insertion
-     - mean 295.2 ps (286.9 to 298.1) at SS, mean 221.9 ps (215.9 to
-       225.4) at FF; 38.0 and 23.2 ps before the spine's mean, within the
-       window of the clocks check
-     - r5
+     - mean 301.2 ps (292.8 to 304.3) at SS, mean 226.9 ps (220.6 to
+       230.7) at FF; 35.5 and 20.7 ps before the spine's mean, within the
+       window of the clocks check (port skew 44.0 ps against 55.6 ps)
+     - r8
    * - spine registers, clock insertion
-     - mean 333.2 ps (286.9 to 350.9) at SS, mean 245.1 ps at FF
-     - r5
-   * - slice registers after the spine's, by their mean
-     - 185.6 to 206.7 ps at SS, 98.1 to 152.8 ps at FF; the southern rows
-       are past the budgets' 150 ps at FF
-     - r5
+     - mean 336.7 ps (292.8 to 353.3) at SS, mean 247.6 ps at FF
+     - r8
+   * - slice registers after the spine's, by the latest register
+     - 187.4 to 214.5 ps at SS, 97.7 to 157.0 ps at FF; the southern row
+       is 7.0 ps past the budgets' 150 ps at FF, which the top's hold
+       repair takes (plan, "Budgets")
+     - r8
    * - paths across the slice boundary
      - flat, all eight places, extracted parasitics of both levels: met at
-       SS and FF in both modes; closest setup 10.7 ps at SS
-       (``scan_in[54]`` into ``u_slice6`` in functional mode), closest
-       hold 7.5 ps at FF
-     - r5 (flat timing)
+       SS and FF in both modes; closest setup 48.7 ps at SS (``u_slice6``
+       to ``scan_out[54]`` in functional mode), closest hold 10.2 ps at FF
+       (``clu6_upd_data[40]`` into ``u_slice6``)
+     - r8 (flat timing)
    * - static drop
-     - slice 0.355% on VDD and 0.332% on VSS against 1%; top 1.68% on VDD
-       and 1.47% on VSS against 2%
-     - r5
+     - slice 0.355% on VDD and 0.332% on VSS against 1%; top 1.681% on VDD
+       and 1.467% on VSS against 2%
+     - r8
    * - power with the workload's activity
      - 235.0 mW for the block in the top's sign-off, each slice counted at the
-       28.16 mW of its own run (12 mW of it the four SRAMs at an assumed
-       3 mW each)
-     - r5
+       28.16 mW of its own run (the four SRAMs' model 22.2 mW of it)
+     - r8
 
 The clock arrival at each slice's clock pin and at the slice's latest
 register (the pin's arrival plus the latest register in the slice's view),
-taken from the final stage's clock report of r5. The offset is from the
+taken from the final stage's clock report of r8. The offset is from the
 mean arrival at the spine's registers.
 
 .. list-table::
@@ -580,52 +580,57 @@ mean arrival at the spine's registers.
      - The same at FF
    * - 0, 1
      - 0
-     - 279.3, 279.3 ps
-     - 175.1, 175.1 ps
-     - 187.8, 187.8 ps
-     - 98.1, 98.1 ps
+     - 282.5, 282.4 ps
+     - 177.4, 177.3 ps
+     - 187.5, 187.4 ps
+     - 97.8, 97.7 ps
    * - 2, 3
      - 1
-     - 277.1, 277.2 ps
-     - 189.6, 189.8 ps
-     - 185.6, 185.8 ps
-     - 112.5, 112.7 ps
+     - 282.9, 282.8 ps
+     - 194.4, 194.3 ps
+     - 187.9, 187.8 ps
+     - 114.8, 114.7 ps
    * - 4, 5
      - 2
-     - 298.0, 298.0 ps
-     - 217.8, 217.8 ps
-     - 206.5, 206.5 ps
-     - 140.7, 140.7 ps
+     - 309.5, 309.3 ps
+     - 227.7, 227.5 ps
+     - 214.5, 214.3 ps
+     - 148.1, 147.9 ps
    * - 6, 7
      - 3
-     - 298.2, 298.2 ps
-     - 229.9, 229.9 ps
-     - 206.7, 206.7 ps
-     - 152.8, 152.8 ps
+     - 306.2, 306.1 ps
+     - 236.6, 236.6 ps
+     - 211.2, 211.2 ps
+     - 157.0, 157.0 ps
 
 The worst slack of the functional paths that cross each slice's boundary,
-from the flat timing of r5 (extracted parasitics of both levels):
+from the flat timing of r8 (extracted parasitics of both levels):
 
 .. list-table::
    :header-rows: 1
 
    * - Slice
      - Setup into it at SS
+     - Setup out of it at SS
      - Hold into it at FF
      - Hold out of it at FF
    * - 0, 1
-     - +83.7, +83.7 ps
-     - +31.6, +33.8 ps
-     - +95.0, +112.6 ps
+     - +92.0, +91.9 ps
+     - +148.6, +149.5 ps
+     - +46.2, +52.5 ps
+     - +91.7, +113.1 ps
    * - 2, 3
-     - +81.8, +81.8 ps
-     - +7.5, +15.7 ps
-     - +96.9, +120.9 ps
+     - +92.8, +92.4 ps
+     - +148.2, +148.9 ps
+     - +25.5, +31.2 ps
+     - +100.0, +123.4 ps
    * - 4, 5
-     - +100.9, +100.4 ps
-     - +22.1, +16.0 ps
-     - +136.7, +143.5 ps
+     - +117.3, +116.8 ps
+     - +120.3, +121.3 ps
+     - +14.0, +14.4 ps
+     - +143.9, +148.6 ps
    * - 6, 7
-     - +10.7, +100.7 ps
-     - +9.4, +9.5 ps
-     - +146.6, +158.4 ps
+     - +114.2, +114.0 ps
+     - +48.7, +55.7 ps
+     - +10.2, +10.3 ps
+     - +150.1, +160.8 ps

@@ -880,33 +880,33 @@ chain only as far as its own slack needs, so the table's clock-gate enables
 behind ``spn_rst_n`` no longer wait on the 21 cells that only
 ``spn_rst_n_q`` needs.
 
-Flat timing of release run ``r5`` (as of ``r3`` before it) meets these
-budgets in all eight placements at SS and FF in both modes, with extracted
-parasitics of both levels. The measured offsets and margins against the
-budgets:
+Flat timing of release run ``r8`` (as of ``r3`` and ``r5`` before it)
+meets these budgets in all eight placements at SS and FF in both modes,
+with extracted parasitics of both levels. The measured offsets and margins
+against the budgets:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Budget
-     - Measured (run ``r5``)
-   * - slice registers after the spine's mean, SS
+     - Measured (run ``r8``)
+   * - slice registers after the spine's mean, SS (latest register)
      - 150 to 250 ps
-     - 185.6 to 206.7 ps, the southern rows latest
-   * - slice registers after the spine's mean, FF
-     - at most 150 ps
-     - 98.1 to 152.8 ps; slices 6 and 7 are 2.8 ps past it (r3: 14.2 ps)
+     - 187.4 to 214.5 ps, the southern rows latest
+   * - slice registers after the spine's mean, FF (latest register)
+     - at most 150 ps in the slice; the rest at the top
+     - 97.7 to 157.0 ps; slices 6 and 7 are 7.0 ps past 150 ps (``r5``:
+       2.8 ps, ``r3``: 14.2 ps)
    * - closest boundary setup, SS
      - 0 ps or more
-     - 10.7 ps (``scan_in[54]`` into ``u_slice6``, functional mode)
+     - 48.7 ps (``u_slice6`` to ``scan_out[54]``, functional mode)
    * - closest boundary hold, FF
      - 0 ps or more
-     - 7.5 ps (``scan_in[23]`` into ``u_slice2``), 9.4 ps on a cluster
-       input (``clu6_upd_data[45]`` into ``u_slice6``)
+     - 10.2 ps (``clu6_upd_data[40]`` into ``u_slice6``)
 
-The FF offset of the southern rows passes the window by 2.8 ps, and in
-``r5`` the boundary's hold was still met by 7.5 ps. Run ``t13`` traced why
+In ``r5`` the FF offset of the southern rows passed the window by 2.8 ps
+and the boundary's hold was still met by 7.5 ps. Run ``t13`` traced why
 (runs/t13.rst): OpenSTA's ``write_timing_model`` sets the SDC's derates
 aside, so the slice's views held every input's setup and hold value
 without them, up to 20.7 ps looser at FF and 39.8 ps at SS than the
@@ -923,16 +923,15 @@ as follows, and one set holds in all eight placements:
 - The slice takes up to 150 ps of the FF offset, by its minimum input
   delays of -150 ps and the hold chains they give (unchanged).
 - The top takes what a placement's offset has beyond that, path by path,
-  by its own hold repair on the derated views: 2.8 ps in the southern row
-  in ``r5``. The top's tree gives every row one arrival at SS, so the
+  by its own hold repair on the derated views: 7.0 ps in the southern row
+  in ``r8``. The top's tree gives every row one arrival at SS, so the
   remainder is the same in both slices of a row.
 
-Flat timing on the top of ``t13`` (built on the derated views, with
-``r7``'s slice) meets hold at FF across every boundary by 11.7 ps or more
-(``clu6_upd_data[6]`` into ``u_slice6``), and by 15.0 ps on the cluster
-inputs of slices 4 and 5. The window itself was not widened: a 165 ps
-window (run ``s18``) needed 228 more chain cells in every slice and
-stopped inside ``repair_timing -hold`` on a tool error.
+Flat timing on ``t13`` (the top on the derated views at 6 threads, with
+``r7``'s slice) met hold at FF across every boundary by 11.7 ps or more,
+and ``r8`` by 10.2 ps. The window itself was not widened: a 165 ps window
+(run ``s18``) needed 228 more chain cells in every slice and stopped
+inside ``repair_timing -hold`` on a tool error.
 
 Power
 -----

@@ -569,3 +569,12 @@ after detailed routing the figures are on extracted parasitics.
      - 0 markers
      - ECO met everything in its third round; flat timing met at SS and FF in both modes, boundary hold 11.7 ps at FF (``t12``: -0.4 ps)
      - `t13 <t13.rst>`_
+   * - ``r8``
+     - both levels, 922f891 (release; d58708b from the top's sign-off on): ``make signoff`` on a clean clone
+     - sign-off of both levels; every own check
+     - +3.3 slice, +9.9 top
+     - 0
+     - +0.2 slice, +7.7 top (FF)
+     - 0 markers at both levels
+     - ``SIGNOFF PASS`` at both levels; flat timing met at SS and FF in both modes (boundary hold 10.2 ps at FF); 13 of 13 steps pass; the top's ECO met everything in its third round (hold -29.3 ps at SS after round 2)
+     - `r8 <r8.rst>`_

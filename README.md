@@ -10,89 +10,65 @@ built in ASAP7 for 900 MHz.
 
 <img src="doc/images/lamar_sf_routed.png" width="300" alt="Routed top: eight slices in two columns with the spine between them">
 
-The routed top of release run `r5` (399 x 485 um): eight slices beside the
+The routed top of release run `r8` (399 x 485 um): eight slices beside the
 spine, the west column as drawn and the east column mirrored, with the
 spine's routing on M2 to M7 and the supply mesh hidden.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 42101b3, which release run `r5` built: `make
-signoff` on a clean clone into an empty `build/`, started 2026-12-22 03:09
-UTC at pinned thread counts, with no file of the checkout changed while it
-ran ([runs/r5.rst](runs/r5.rst); a `make -B pictures` run by hand in the
-clone rewrote intermediate databases of both levels after the steps had
-read them, which the record states). The tool's verdicts:
+Release 1.1 is commit d58708b, which release run `r8` built: `make
+signoff` on a clean clone of 922f891 into an empty `build/`, started
+2026-12-22 21:27 UTC at pinned thread counts, ended 2026-12-23 00:51 UTC,
+`make` exiting 0 ([runs/r8.rst](runs/r8.rst)). At 23:38, before the top's
+sign-off started, the clone was fast-forwarded to d58708b, which changed
+only `signoff/pending` (the top's rows of `r7` removed) and documents; no
+input of a build step changed. The tool's verdicts:
 `SIGNOFF PASS lamar_sf_slice` (28 checks pass) and
 `SIGNOFF PASS lamar_sf` (29 checks pass, levels among them): both
-levels are signed off. One of the project's own checks failed in that run: the
-read-back of the slice's Liberty against its extracted netlist (`make
-views`), by 1.7 ps over its 15 ps bound at one input.
+levels are signed off. Flat timing across both levels is met at SS and FF
+in both modes in all eight placements, and every one of the project's own
+checks passes (13 of 13 steps).
 
-After the release, commit cf18d02 writes the slice's timing views with no
-driving cell on any port and tightens the read-back's bound to 10 ps.
-Release run `r6` ([runs/r6.rst](runs/r6.rst)), `make signoff` on a clean
-clone of cf18d02 (2026-12-22, 09:51 to 12:42 UTC), passed the read-back
-(+6.2 ps at most) and every other own check, and gave `SIGNOFF PASS
-lamar_sf_slice`, but `SIGNOFF FAIL lamar_sf` on the electrical check: one
-pin at 353.8 ps against 320 ps at SS, left by the top ECO's second hold
-round, which the new views made necessary.
+What changed since release 1.0 (commit 42101b3, run `r5`, which signed
+off both levels but failed the views' read-back):
 
-Commit b324e77 added a top vt stage after the ECO (drivers of pins over
-the slew limit to SLVT on the routed wires). Release run `r7`
-([runs/r7.rst](runs/r7.rst)), `make signoff` on a clean clone of b324e77
-(2026-12-22, 15:40 to 18:43 UTC), gave `SIGNOFF PASS lamar_sf_slice`
-again and `SIGNOFF FAIL lamar_sf` on slack (hold -2.8 ps at FF on a scan
-shift path) and electrical (7 pins up to 323.8 ps at SS, all on one
-scan-enable net whose slew is lost in its wire, which no flavour swap
-mends). Flat timing failed on the same hold path; every other own check
-passed. The top's route in `r7` was not the one of `r6` although the
-stages before the ECO had the same inputs; why was not traced.
-
-Two commits after `r7` change the top's flow, tried on `r7`'s slice in
-runs `t11` and `t12` ([runs/t11.rst](runs/t11.rst)), neither a clean
-`make signoff`: c66707f (repair at global route 20% under the slew and
-capacitance limits, which took the slew pins after routing from 230 to
-26, and ECO rounds until a route's extraction is clean, up to four) and
-57a4c61 (each round splits nets whose slew is lost in the wire, which
-ended the slew misses). In `t12` the ECO met setup, hold and slew only in
-its fourth and last round (hold at FF -6.0 and -6.5 ps after the second
-and third): each round routes every net again, and the hold of inputs
-that reach the slices over long wires moves by more than the rounds'
-margin. `signoff run --only slack,electrical,clocks,routing` on `t12`'s
-final database passed slack (setup +9.0 ps, hold +8.4 ps), clocks,
-routing and every electrical item; its other checks were not run. Flat
-timing on `t12` missed hold by 0.4 ps at FF on two cluster inputs of the
-southern slices, the budgets item below.
-
-So main after 1.0 is not signed off at the top; release 1.0 stays
-42101b3, and the figures below stay `r5`'s. The misses stand in
-[signoff/pending](signoff/pending) with the other open own items (the
-slice's clock insertion against the plan's 150 ps, and the different-set
-update rate).
+- cf18d02: the slice's views are written with no driving cell on any port
+  (release run `r6`: read-back passes; the top then failed on one slew pin).
+- b324e77, c66707f, 57a4c61: a top vt stage after the ECO, repair at global
+  route 20% under the slew and capacitance limits, ECO rounds until a
+  route's extraction is clean, and wire-slew net splits (release run `r7`
+  failed the top's slack and electrical checks; runs `t11`, `t12`).
+- 922f891: the slice's views carry the SDC's derates in their setup and
+  hold values, which `write_timing_model` sets aside. Without them the views
+  were up to 20.7 ps optimistic at FF and 39.8 ps at SS, which hid a flat
+  hold miss at the top (run `t12`: -0.4 ps into slices 6 and 7) and was
+  the reason earlier flat timing had a margin the plan could not explain
+  (run `t13`, [runs/t13.rst](runs/t13.rst)).
 
 ## Targets
 
-The figures below come from release run `r5` unless another run is named.
+The figures below come from release run `r8` unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +3.3 ps at SS; sign-off's slack check passes | `r5` |
-| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +5.1 ps at SS in the final stage; sign-off's slack check passes | `r5` |
-| Hold at SS and FF | no violation | slice +0.2 ps at FF (into an SRAM's write data, on its typical-only view), top +3.3 ps at FF; sign-off's slack check passes at both levels | `r5` |
-| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO, routing, drc and lvs pass. Top: 0 markers; routing, drc (258 rules, 0 markers) and lvs pass | `r5` |
-| Clock slew | 60 ps at TT | slice 57.6 ps; the clocks check passes at both levels | `r5` |
-| Clock insertion at the socket port registers | at most 350 ps, within the port window | 295.2 ps mean, 298.1 ps max at SS; the clocks check passes | `r5` |
-| Slew | 320 ps | no pin over at either level; the electrical check passes at both | `r5` |
-| Static IR drop | 1% in the slice, 2% at the top | slice 0.355% on VDD and 0.332% on VSS; top 1.68% on VDD and 1.47% on VSS, each slice counted at the power of its own run | `r5` |
-| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +3.3 ps at SS, hold +0.2 ps at FF (inside the slices, as alone); closest boundary setup 10.7 ps at SS (`scan_in[54]` into `u_slice6`, functional mode), hold 7.5 ps at FF (`scan_in[23]` into `u_slice2`) | `r5` |
-| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `r5` steps |
-| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `r5` steps |
+| Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +3.3 ps at SS; sign-off's slack check passes | `r8` |
+| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +9.9 ps at SS in sign-off (+9.3 ps in the final stage); sign-off's slack check passes | `r8` |
+| Hold at SS and FF | no violation | slice +0.2 ps at FF (into an SRAM's write data, on its typical-only view), top +7.7 ps at FF; sign-off's slack check passes at both levels | `r8` |
+| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO; routing, drc (258 rules, 0 markers) and lvs pass. Top: 0 markers after the route and each ECO round; routing, drc (258 rules, 0 markers) and lvs pass | `r8` |
+| Clock slew | 60 ps at TT | slice 57.6 ps, top 43.0 ps; the clocks check passes at both levels | `r8` |
+| Clock insertion at the socket port registers | at most 350 ps, within the port window | 301.2 ps mean, 304.3 ps max at SS; port skew 44.0 ps against 55.6 ps; the clocks check passes | `r8` |
+| Slew | 320 ps | no pin over at either level (worst 299.8 ps in the slice, 297.6 ps at the top, at SS); the electrical check passes at both | `r8` |
+| Static IR drop | 1% in the slice, 2% at the top | slice 0.355% on VDD and 0.332% on VSS; top 1.681% on VDD and 1.467% on VSS, each slice counted at the power of its own run | `r8` |
+| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +3.3 ps at SS, hold +0.2 ps at FF (inside the slices, as alone); closest boundary setup 48.7 ps at SS (`u_slice6` to `scan_out[54]`, functional mode), hold 10.2 ps at FF (`clu6_upd_data[40]` into `u_slice6`) | `r8` |
+| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `r8` steps |
+| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `r8` steps |
 | Updates to one set | one per cycle | 100 per 100 cycles | `b2` |
 | Updates to different sets | one per cycle | 80 per 100 cycles, **not met** | `b2` |
-| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,884 um2 | `r5` |
-| Starting utilization, slice | 54% | 54.66% of the fixed core after placement | `r5` |
-| Channels between partitions | at most 10 um | 7.02 um | `r5` |
-| SLVT share | at most 35% of cells | slice 18.9%, top 13.7%, all levels 18.5% | `r5` |
+| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,885 um2 | `r8` |
+| Starting utilization, slice | 54% | 54.66% of the fixed core after placement | `r8` |
+| Channels between partitions | at most 10 um | 7.02 um | `r8` |
+| SLVT share | at most 35% of cells | slice 18.9%, top 13.7%, all levels 18.5% | `r8` |
+| Power with the workload's activity | (no limit) | slice 28.16 mW, top 235.0 mW with each slice at its own run's figure | `r8` |
 
 Updates to different sets settle at four in five cycles because each one
 needs five accesses of four single-port SRAMs. The plan (section
@@ -107,44 +83,49 @@ Murphi models, the RTL of both levels at full size (frozen from commit
 runs asked for since, review findings L4 and L5), the testbench with
 its reference model (coverage and the mutants pass in both sign-off runs),
 the constraints for both modes, the flow of both levels from RTL to GDS
-with scan, clock trees, routing, ECO stages and threshold-voltage stages
-(the top's since b324e77), and one `make signoff` from a clean checkout that
-ran every step (`r5`). In `r5`: the slice's sign-off passes whole
-(routing, slew, clock slew, drc, lvs, drop, `rtl` and every other check),
-the top's sign-off passes whole (drc, drop, levels and every other check), flat timing at both corners in both modes, and the
-project's own checks listed under "Building and testing" but one.
+with scan, clock trees, routing, ECO stages and threshold-voltage stages,
+the hand-off views with their read-back, and one `make signoff` from a
+clean checkout in which every step passed (`r8`): both levels' sign-off
+whole, flat timing at both corners in both modes, and every project check
+listed under "Building and testing".
 
 Open, each in [signoff/pending](signoff/pending) with its figure and
-cause: at main's head, the top's slack and electrical checks and flat
-timing in `r7` (hold -2.8 ps at FF; 7 slew pins at up to 323.8 ps), with
-the fixes of runs `t11` and `t12` not yet in a clean `make signoff`; the
-slice's clock insertion (230.4 ps at SS in `r5` and `r7`) against the
-plan's 150 ps, where runs `s19` and `s20` tried five trees without reaching
-it ([runs/s19.rst](runs/s19.rst)); the different-set update rate; and the
-partition budgets, which flat timing confirms but which were not set again
-from it (the FF offset of slices 6 and 7, 152.8 ps after the spine's mean
-in `r5`, is 2.8 ps past the plan's 150 ps window; run `s18` with a 165 ps
-window stopped inside `repair_timing -hold` of the slice ECO on a tool
-error, RSZ-3009). The slice's hold at FF (+0.2 ps) and flat timing's setup
-at SS (+3.3 ps) pass with little margin.
+cause: the slice's clock insertion (230.4 ps at SS in `r5` to `r8`)
+against the plan's 150 ps, where runs `s19` and `s20` tried five trees
+without reaching it ([runs/s19.rst](runs/s19.rst)); and the different-set
+update rate (80 per 100). Neither is judged by the sign-off command.
 
-The slice's last two misses closed in this release. Every ECO route from
-run `s10` to `r3` left its markers at one SRAM corner; routing blockages
-at the top of each SRAM's pin edge ended that (runs `s15`, `s16`). The
-ECO's repair now judges the nets that it changes by a global route, which
-follows their detours round the middle SRAMs, and the slew pins fell from
-93 (`r3`) to 0 (`r4`, `r5`). Run `r4` then failed only on clock slew at
-TT (60.9 ps), which the vt stage's SLVT clock-gate swap mends (run `s17`).
+Weak points, found by runs and reasoning, that no check fails on:
+
+- The top's ECO rounds do not converge steadily. Each round routes every
+  net again, and the hold of scan and cluster inputs that reach the slices
+  over long wires from BUFx2 input buffers (90 to 106 ps of wire, 300 to
+  364 ps of slew at the slice pin) moves by more than the round's 10 ps
+  margin. `r8` went from -7.3 ps at FF after round 1 to -29.3 ps at SS
+  after round 2 and was met after round 3; `t12` needed all four rounds
+  that the script allows. A route needing a fifth would leave the miss to
+  sign-off.
+- The slices' latest registers land 157.0 ps after the spine's mean at FF
+  in the southern row, 7.0 ps past the budgets' 150 ps window; the top's
+  hold repair takes the rest on the derated views (plan, "Budgets").
+- The views' clock-to-output tables hold the slowest path without derate
+  for both checks, so for hold at a receiver of a slice output the model
+  is optimistic by up to 22.9 ps at SS (read-back, for the record); flat
+  timing covers those paths (boundary hold out of the slices 92 ps or
+  more).
+- Thin margins: the slice's hold at FF (+0.2 ps, into an SRAM's write data
+  on its typical-only view) and flat setup at SS (+3.3 ps, inside the
+  slice).
 
 ## The slice
 
 <img src="doc/images/lamar_sf_slice_routed.png" width="420" alt="Routed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
 
-The routed slice on its fixed outline (run `r5`, 170 x 114 um): SRAMs on
+The routed slice on its fixed outline (run `r8`, 170 x 114 um): SRAMs on
 the south edge, each half of the datapath in the channel of its SRAM pair,
 and the strip above them, where every east-west wire crosses. The pictures
 are drawn by `flow/scripts/layout_image.tcl` (`make pictures` on a build
-folder), these two from the final databases of `r5`.
+folder), these two from the final databases of `r8`.
 
 ## Layout of the repository
 
@@ -191,8 +172,8 @@ every chain (`make scan-shift`), the four-state reset simulation, the SLVT
 share, the floorplan and scan targets of both levels, the clock insertion
 at the socket port registers (`make socket-insertion`), and the workload
 and reset tests on the final netlists (`make bench-netlist`). It takes
-several hours and runs outside CI: release run `r5` took 2 hours 53 minutes (03:09 to 06:02 UTC)
-(runs/r5.rst). Of the earlier ones, `r1` was stopped in the top's layout,
+several hours and runs outside CI: release run `r8` took 3 hours 24 minutes (21:27 to 00:51 UTC)
+(runs/r8.rst), `r5` 2 hours 53 minutes. Of the earlier ones, `r1` was stopped in the top's layout,
 `r2` early, `r3` ran whole with two changes made while it ran, and `r4`
 was started three times and stopped each time for a fix (runs/r4.rst).
 
