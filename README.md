@@ -160,8 +160,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on each level, the
 project's own checks (floorplan and scan targets, scan shift through every
 chain of the slice, the four-state reset simulation), and each of those own
-checks once on a bad input, where it must fail. It took 558 s (9 minutes) on a clean clone of commit 730c9cc on this
-machine with an empty HOME, beside release run `r5`.
+checks once on a bad input, where it must fail. It took 552 s (9 minutes) on a clean clone of commit 59cd6d6 on this
+machine with an empty HOME, beside a sign-off run of `r8`'s top.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 at 8 threads), builds the hand-off views (`make views`), runs `signoff
