@@ -145,4 +145,16 @@ Sign-off runs with --record
 After the run, each level's sign-off was run once more on the same
 databases with ``--record`` into its own folder
 (``build/signoff/r8_slice_record`` and ``r8_top_record``), to write
-``runs/signoff.csv``; their verdicts are given in the README.
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   slice (00:51:36 to 01:05:28 UTC): SIGNOFF PASS lamar_sf_slice: 27 passed; not applicable: lock, frozen,
+         antenna, rebuilt, levels, faults, record ("16 figures were written to runs/signoff.csv, not compared";
+         they equal the rows already there)
+   top   (00:51:37 to 01:43:06 UTC): SIGNOFF PASS lamar_sf: 28 passed; not applicable: lock, frozen,
+         antenna, rebuilt, faults, record
+
+The top's rows of ``runs/signoff.csv`` changed to ``r8``'s figures (setup
++9.9 ps, hold +7.7 ps, cell area 3,749.07 um2, power 234.991 mW, wire
+length 400,269 um).
