@@ -46,3 +46,27 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 	cat $(FLAT_OUT)/summary.txt; \
 	if [ $$status -ne 0 ]; then echo "flat timing: FAILED, see $(FLAT_OUT)"; fi; \
 	exit $$status
+
+# Every slice's registers within 55 ps of the top's mean clock arrival, from
+# the four sessions' landing files
+.PHONY: landing-check landing-check-rejects
+landing-check:
+	python3 scripts/check_landing.py $(FLAT_OUT)
+
+landing-check-rejects:
+	@rm -rf build/ci/landing && mkdir -p build/ci/landing
+	@for run in ss.func ss.shift ff.func ff.shift; do \
+		echo "$${run%.*} $${run#*.}: top registers 4285, mean arrival 350.0 ps" > build/ci/landing/$$run.landing.txt; \
+		for index in 0 1 2 3 4 5 6 7; do \
+			echo "u_slice$$index  4000 registers, from the top's mean: earliest   -10.0 latest   +40.0 mean   +20.0 ps" >> build/ci/landing/$$run.landing.txt; \
+		done; \
+	done
+	@python3 scripts/check_landing.py build/ci/landing
+	@sed -i 's/^u_slice5 .*/u_slice5  4000 registers, from the top'"'"'s mean: earliest   -10.0 latest   +60.0 mean   +20.0 ps/' build/ci/landing/ff.func.landing.txt
+	@status=0; python3 scripts/check_landing.py build/ci/landing || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check_landing rejected u_slice5 at +60.0 ps"; \
+	else echo "check_landing returned $$status on u_slice5 at +60.0 ps, expected 1"; exit 1; fi
+	@sed -i '$$d' build/ci/landing/ss.shift.landing.txt
+	@status=0; python3 scripts/check_landing.py build/ci/landing || status=$$?; \
+	if [ $$status -eq 2 ]; then echo "check_landing rejected a file with a slice missing"; \
+	else echo "check_landing returned $$status on a file with a slice missing, expected 2"; exit 1; fi

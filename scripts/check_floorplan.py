@@ -234,10 +234,14 @@ def check_pins(block):
         if len(set(heights)) != len(heights):
             raise Failure("two pins share a track on the %s edge" % side)
         bus_order([name for _, name in pins])
-    middle = (die.yMin() + die.yMax()) / 2
+    # Clock pin at the strip's height, beside the tree's root
+    sram_top = max([inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().isBlock()],
+                   default=None)
+    if sram_top is None:
+        raise Failure("no SRAM placed, so the strip is unknown")
     clock = [centre for centre, name in edges["east"] if name == "clk"][0]
-    if abs(clock - middle) > 2 * m4.getPitch():
-        raise Failure("clk is not at the middle of the spine edge")
+    if not sram_top < clock < die.yMax():
+        raise Failure("clk is not at the strip's height on the spine edge")
     print("pins: %d west, %d east, all on M4 tracks, clock at %.3f um" % (
         len(edges["west"]), len(edges["east"]), microns(block, clock)))
 

@@ -29,6 +29,7 @@ function_lane() {
         --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_top_function
     run_step four_state make four-state
     run_step four_state_rejects make four-state-rejects
+    run_step landing_rejects make landing-check-rejects
 }
 
 flow_lane() {
@@ -48,7 +49,7 @@ wait
 
 passed=0
 failed=0
-for name in lock slice_function top_function four_state four_state_rejects \
+for name in lock slice_function top_function four_state four_state_rejects landing_rejects \
         slice_flow slice_early floorplan_check floorplan_check_rejects scan_shift scan_shift_rejects \
         top_early; do
     if [ ! -f "$log_dir/$name.result" ]; then

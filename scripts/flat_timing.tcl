@@ -384,6 +384,55 @@ foreach slice $slices {
     }
 }
 
+# Clock landing
+# Each slice's earliest, latest and mean register arrival against the mean
+# arrival at the top's own registers, for scripts/check_landing.py. We take
+# the latencies as the port budgets do, midway between early and late, with
+# no clock gate or SRAM among the sinks.
+set latencies [::clock_arrival::latencies {fakeram_256x128}]
+if {![dict exists $latencies clk]} {
+    fail "landing: clk reaches no register with a propagated clock"
+}
+set top_times {}
+set slice_times {}
+dict for {pin corners} [dict get $latencies clk] {
+    if {[dict size $corners] != 1} {
+        fail "landing: [get_full_name $pin] has [dict size $corners] corners, expected 1"
+    }
+    set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    if {[regexp {^(u_slice\d+)/} [get_full_name $pin] -> slice]} {
+        dict lappend slice_times $slice $time
+    } else {
+        lappend top_times $time
+    }
+}
+if {![llength $top_times] || [dict size $slice_times] != [llength $slices]} {
+    fail "landing: [llength $top_times] top registers and [dict size $slice_times] slices with a clock arrival"
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+set channel [open $out_dir/$run.landing.txt w]
+puts $channel [format "%s %s: top registers %d, mean arrival %.1f ps" \
+    $corner $mode [llength $top_times] $top_mean]
+set landing_low ""
+set landing_high ""
+foreach slice $slices {
+    set times [dict get $slice_times $slice]
+    set low [expr {[tcl::mathfunc::min {*}$times] - $top_mean}]
+    set high [expr {[tcl::mathfunc::max {*}$times] - $top_mean}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $top_mean}]
+    puts $channel [format "%-9s %5d registers, from the top's mean: earliest %+7.1f latest %+7.1f mean %+7.1f ps" \
+        $slice [llength $times] $low $high $mean]
+    if {$landing_low eq "" || $low < $landing_low} {
+        set landing_low $low
+    }
+    if {$landing_high eq "" || $high > $landing_high} {
+        set landing_high $high
+    }
+}
+close $channel
+puts [format "landing: slices' registers %+.1f to %+.1f ps from the top's mean %.1f ps" \
+    $landing_low $landing_high $top_mean]
+
 # Summary
 set misses {}
 if {$setup_wns < 0} {
@@ -405,9 +454,9 @@ foreach slice $slices {
 set boundary [dict map {check slack} $worst_boundary {
     expr {$slack eq "" ? "none" : [format %.1f $slack]}
 }]
-set line [format "%-2s %-5s setup_wns %9.1f setup_tns %11.1f hold_wns %9.1f hold_tns %11.1f boundary_setup %9s boundary_hold %9s %s" \
+set line [format "%-2s %-5s setup_wns %9.1f setup_tns %11.1f hold_wns %9.1f hold_tns %11.1f boundary_setup %9s boundary_hold %9s landing %+.1f/%+.1f %s" \
     $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns \
-    [dict get $boundary setup] [dict get $boundary hold] [expr {[llength $misses] ? "MISS" : "MET"}]]
+    [dict get $boundary setup] [dict get $boundary hold] $landing_low $landing_high [expr {[llength $misses] ? "MISS" : "MET"}]]
 set channel [open $out_dir/$run.summary w]
 puts $channel $line
 close $channel

@@ -149,12 +149,14 @@ foreach iterm $srams {
 set mids [buffer_groups [concat $gate_clocks $leaves] 12 BUFx16f_ASAP7_75t_L clk_mid]
 set branches [buffer_groups $mids 8 BUFx24_ASAP7_75t_L clk_branch]
 
-# Root and port buffer in the strip above the SRAMs
+# Root in the strip above the SRAMs
 # The SRAMs block M1 to M4 and M5 runs north to south, so every east-west
 # clock wire crosses in the strip. With the root at the centre of the
 # branches, global routing took the root net around the SRAMs, and the far
-# branches came 125 ps after the near ones. The clock pin's wire climbs over
-# SRAM 3 on M5 to a buffer at the strip's east end, which drives the root.
+# branches came 125 ps after the near ones. The clock pin faces the strip,
+# and the top's tap drives the root net without a port buffer: against the
+# pin at the edge's middle and a BUFx12 at the strip's east end, that took
+# 34 ps at SS and 21 ps at FF off the mean insertion (run s21).
 set sram_top 0
 foreach inst [macros] {
     set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
@@ -166,11 +168,6 @@ set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L \
     -load_pins [lmap iterm $branches {sta::find_pin [$iterm getName]}] \
     -location [list [ord::dbu_to_microns $root_x] $strip_y] -buffer_name clk_root -net_name clk_root_net]
 [[[sta::sta_to_db_inst $root] findITerm Y] getNet] setSigType CLOCK
-set port_x [ord::dbu_to_microns [expr {[[$block getCoreArea] xMax] - 4000}]]
-set port [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
-    -load_pins [list [sta::find_pin "[get_full_name $root]/A"]] \
-    -location [list $port_x $strip_y] -buffer_name clk_port -net_name clk_port_net]
-[[[sta::sta_to_db_inst $port] findITerm Y] getNet] setSigType CLOCK
 puts "clock tree: [llength $leaves] leaves, [llength $mids] mids, [llength $branches] branches"
 
 detailed_placement
@@ -183,10 +180,10 @@ report_clock_tree cts_tree
 report_corners cts_tree
 
 # Hold chains at the inputs
-# The budgets let the spine and cluster inputs arrive 150 ps before the
+# The budgets let the spine and cluster inputs arrive 110 ps before the
 # slice's mean clock at FF (plan, section "Budgets"), and their port
-# registers clock about 30 ps after the mean, so a port register needs
-# about 190 ps of delay at FF. The resizer's hold repair put at most one
+# registers clock after the mean, so a port register needs more than
+# that of delay at FF. The resizer's hold repair put at most one
 # delay cell at a port and stalled at -162 ps (run s8, first tries), so
 # each input gets a chain of buffers, and each load of the input that has
 # a negative hold slack at FF taps the chain after as many cells as that

@@ -25,12 +25,15 @@ set spine [concat spn_prb_valid [bus spn_prb_data] spn_prb_credit \
     spn_reg_valid spn_reg_write [bus spn_reg_addr] \
     [bus spn_reg_wdata] spn_reg_done [bus spn_reg_rdata] spn_rst_n \
     [bus slice_id] test_mode scan_en [bus scan_in] [bus scan_out]]
+# Clock pin in the spine column, at the strip's height, where the top's
+# row tap drives the root net directly
+set spine [linsert $spine [expr {[lsearch -exact $spine spn_rsp_credit] + 1}] clk]
 set cluster [concat clu_upd_valid clu_upd_ready [bus clu_upd_data] \
     clu_prb_valid [bus clu_prb_data] clu_prb_credit \
     clu_rsp_valid [bus clu_rsp_data] clu_rsp_credit]
 
 # Every port must be in exactly one list
-set planned [lsort [concat $spine clk $cluster]]
+set planned [lsort [concat $spine $cluster]]
 set ports [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
 if {$planned ne $ports} {
     error "pin plan and ports differ:\n  planned $planned\n  ports $ports"
@@ -59,20 +62,18 @@ proc place_column {pins x y_top y_bottom} {
 }
 
 # The signal pins face the strip above the SRAMs, where their logic is,
-# and keep clear of the SRAM keep-outs. The clock pin is at the middle of
-# the spine edge, and its net climbs over S3 on M5.
+# and keep clear of the SRAM keep-outs. The clock pin is one of them.
 set east [expr {$die_width - $pin_length / 2}]
 set west [expr {$pin_length / 2}]
 set top [expr {$die_height - $margin_y}]
 set bottom [expr {$margin_y + $sram_height + $halo}]
-set middle [track_below [expr {$die_height / 2}]]
 
 # Spine edge, east
-place_pin -pin_name clk -layer M4 -location [list $east $middle] -pin_size [list $pin_length 0.024]
 place_column $spine $east $top $bottom
 
 # Cluster edge, west
 place_column $cluster $west $top $bottom
 
-puts [format "pins: %d east, %d west, clock at y = %.3f um" \
-    [expr {[llength $spine] + 1}] [llength $cluster] $middle]
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+puts [format "pins: %d east, %d west, clock at y = %.3f um" [llength $spine] [llength $cluster] \
+    [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]

@@ -254,9 +254,8 @@ set row_ys [lsort -integer -decreasing [dict keys $rows]]
 if {[llength $row_ys] != 4} {
     error "slice clock pins on [llength $row_ys] rows, not 4"
 }
-set below {}
 set slice_taps {}
-foreach y [lreverse $row_ys] {
+foreach y $row_ys {
     set loads {}
     foreach iterm [dict get $rows $y] {
         if {$pin_load > 100} {
@@ -264,16 +263,23 @@ foreach y [lreverse $row_ys] {
         }
         lappend loads $iterm
     }
-    set tap [drive $loads $trunk_cell clk_slice_tap $spine_x $y]
-    dict set slice_taps $y $tap
-    set below [list [[drive [concat $below [inputs $tap]] $trunk_cell clk_slice_trunk $spine_x $y] findITerm A]]
+    dict set slice_taps $y [drive $loads $trunk_cell clk_slice_tap $spine_x $y]
 }
+# Slice trunk
+# An H trunk: a centre buffer midway between rows 1 and 2 drives two halves,
+# each midway between its two rows, so that every row's tap sees one wire
+# length and no row needs delay stages (run t14).
+lassign [lsort -integer $row_ys] y0 y1 y2 y3
+set south [drive [inputs [list [dict get $slice_taps $y0] [dict get $slice_taps $y1]]] $trunk_cell clk_slice_half $spine_x [expr {($y0 + $y1) / 2}]]
+set north [drive [inputs [list [dict get $slice_taps $y2] [dict get $slice_taps $y3]]] $trunk_cell clk_slice_half $spine_x [expr {($y2 + $y3) / 2}]]
+set centre [drive [inputs [list $south $north]] $trunk_cell clk_slice_centre $spine_x [expr {($y1 + $y2) / 2}]]
 
 # From the pin: the slice trunk, and repeaters down to the spine's root
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_y [expr {[$pin_box yMin] - 4 * $dbu}]
 set head [reach $spine_root $spine_x $port_y clk_spine_repeater]
-drive [concat $below [inputs $head]] $trunk_cell clk_port $spine_x $port_y
+set slice_head [reach $centre $spine_x $port_y clk_slice_repeater]
+drive [concat [inputs $slice_head] [inputs $head]] $trunk_cell clk_port $spine_x $port_y
 
 # Socket port registers
 # Their leaves hang on a head of their own. On the band drivers they came
@@ -370,27 +376,35 @@ proc slice_row_arrivals {} {
     return $means
 }
 
-# A BUFx4 stage adds about 26 ps at SS. A group stops at 4 stages: more
-# would spread the corners apart. The slice rows are brought to the latest
-# row's pin arrival, the southern one's, so that every slice's registers
-# land on one offset after the top's and one set of partition budgets
-# holds in all eight placements (plan, section "Budgets"). A row may take
-# up to 8 stages, since the trunk between the northern and southern rows
-# is longer than a band's spread.
+# Balance
+# A BUFx4 stage adds about 26 ps at SS, and a group stops at 4 stages,
+# since more would spread the corners apart. The slice rows take no delay
+# stage: the trunk's taps give every row one wire length.
+#
+# The spine is brought as late as the socket port registers allow, toward
+# the slices' latest registers (pin arrival plus the view's latency), so
+# that those land within 55 ps of the spine's mean. The socket port
+# registers aim at 325 ps at SS, 25 ps under the limit. From this stage to
+# the final database of release run r5 they gained 6 ps and the spine's
+# mean about 28 ps, so the spine's mean may be at most 20 ps after them
+# here, which leaves about 10 ps of their 55 ps window after routing.
 set_propagated_clock [all_clocks]
 set stages {}
 set most 4
-set row_stages {}
-set most_row 8
-# The socket port registers aim at 300 ps at SS. On the spine's node they
-# start at about 290 ps, and routing adds about 24 ps to the spine's trunk
-# (run t7), which leaves room below the limit of 350 ps.
-set socket_target 300.0
+set socket_target 325.0
 set most_socket 4
+set spine_most [expr {$socket_target + 20.0}]
+set view_latency [dict get [slice_view_latency] ss]
 for {set round 0} {$round < 6} {incr round} {
     set means [group_arrivals]
+    set row_means [slice_row_arrivals]
     if {!$round} {
-        set target [tcl::mathfunc::max {*}[lmap {group corners} [dict filter $means key band*] {dict get $corners ss}]]
+        set latest_band [tcl::mathfunc::max {*}[lmap {group corners} [dict filter $means key band*] {dict get $corners ss}]]
+        set latest_row [tcl::mathfunc::max {*}[lmap {y corners} $row_means {dict get $corners ss}]]
+        set slice_latest [expr {$latest_row + $view_latency}]
+        set target [tcl::mathfunc::max $latest_band [tcl::mathfunc::min [expr {$slice_latest - 45.0}] $spine_most]]
+        puts [format "balance: latest band %.1f ps, slices' latest registers %.1f ps (pins %.1f + view %.1f), spine target %.1f ps at ss" \
+            $latest_band $slice_latest $latest_row $view_latency $target]
     }
     set lines {}
     set added 0
@@ -411,29 +425,16 @@ for {set round 0} {$round < 6} {incr round} {
             incr added $count
         }
     }
-    set row_means [slice_row_arrivals]
-    if {!$round} {
-        set row_target [tcl::mathfunc::max {*}[lmap {y corners} $row_means {dict get $corners ss}]]
-    }
     dict for {y corners} $row_means {
-        set gap [expr {$row_target - [dict get $corners ss]}]
         lappend lines [format "slice row at %.1f um %.1f/%.1f" [ord::dbu_to_microns $y] \
             [dict get $corners ss] [dict get $corners ff]]
-        set done [expr {[dict exists $row_stages $y] ? [dict get $row_stages $y] : 0}]
-        set count [expr {min(int(($gap + 13) / 26.0), $most_row - $done)}]
-        if {$count > 0} {
-            dict set slice_taps $y [delay_stages [dict get $slice_taps $y] $count]
-            dict incr row_stages $y $count
-            incr added $count
-        }
     }
-    puts [format "balance: round %d, target %.1f ps at ss, slice rows %.1f ps, ss/ff means: %s" \
-        $round $target $row_target [join $lines ", "]]
+    puts [format "balance: round %d, target %.1f ps at ss, ss/ff means: %s" $round $target [join $lines ", "]]
     if {!$added} {
         break
     }
 }
-puts "balance: delay stages $stages, slice rows $row_stages"
+puts "balance: delay stages $stages"
 
 # The trunk keeps the default wire rule. Run t5 gave its trunk nets twice
 # the width and spacing on M4 to M7, and detailed routing then left 1,777

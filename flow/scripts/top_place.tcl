@@ -37,7 +37,16 @@ estimate_parasitics -placement
 foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
 }
-repair_design
+# Wires of at most 100 um between repeaters. Without a length limit the
+# input buffers of the scan inputs sat at their pins on the north edge and
+# drove up to 372 um to the southern slices' scan pins; the routed wires
+# then gave 300 to 364 ps of slew and 90 to 106 ps of delay at the pins of
+# slices 4 and 5 (release run r8), and the ECO's hold repair went back and
+# forth on them. On the top of run d2 the limit added 385 buffers and left
+# no slice input net over 100 um (52 before), at 0.5 ps of setup (run p1).
+# A wire's own RC gives a 100 um signal wire about 60 ps of slew at the
+# platform's estimate.
+repair_design -max_wire_length 100
 foreach port {scan_en test_mode} {
     set_case_analysis 0 [get_ports $port]
 }

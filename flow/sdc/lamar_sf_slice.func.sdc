@@ -27,8 +27,10 @@ if {$::sdc_session ni {flow model readback}} {
 if {$::sdc_session ne "model"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
+# The top's row tap, a BUFx24 in SLVT, drives the clock pin and with it
+# the root net.
 if {$::sdc_session eq "flow"} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
 }
 set_load 10 [all_outputs]
 
@@ -46,19 +48,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Each placement's clock offset
-# The top's tree reaches every slice's clock pin at one time, so that the
+# The top's H trunk reaches every slice's clock pin at one time, so that the
 # slices' registers land on one offset after the top's registers in all
-# eight placements: about 200 ps at SS and 120 ps at FF (flat timing, runs
-# f1 and f2, and the top's tree trial; plan, section "Budgets"). The
-# budgets state that offset as a window: 150 to 250 ps at SS, at most
-# 150 ps at FF. An input launched by a register of the top arrives up to
-# the FF offset before this slice's mean, which the minimum input delays
-# state, and at least the smaller SS offset before it, which the maximum
-# input delays take off the outside budget. The outputs leave up to the
-# larger SS offset later, which the maximum output delays add.
-set offset_ff 150
-set offset_ss_min 150
-set offset_ss_max 250
+# eight placements: about 110 to 130 ps at SS and 110 ps at FF on the clock
+# tree stage's estimates (run t14; plan, section "Budgets"). The budgets
+# state that offset as a window: 60 to 150 ps at SS, at most 110 ps at FF.
+# An input launched by a register of the top arrives up to the FF offset
+# before this slice's mean, which the minimum input delays state, and at
+# least the smaller SS offset before it, which the maximum input delays take
+# off the outside budget. The outputs leave up to the larger SS offset
+# later, which the maximum output delays add.
+set offset_ff 110
+set offset_ss_min 60
+set offset_ss_max 150
 
 # Spine edge: 40% of the period outside the slice
 set spine_inputs [get_ports {spn_rst_n spn_prb_valid spn_prb_data[*] spn_rsp_credit

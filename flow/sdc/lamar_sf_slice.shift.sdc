@@ -26,8 +26,10 @@ if {$::sdc_session ni {flow model readback}} {
 if {$::sdc_session ne "model"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
+# The top's row tap, a BUFx24 in SLVT, drives the clock pin (functional
+# mode's constraints).
 if {$::sdc_session eq "flow"} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
 }
 set_load 10 [all_outputs]
 
