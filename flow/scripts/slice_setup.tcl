@@ -61,6 +61,9 @@ proc strict_query {command args} {
 }
 
 proc read_constraints {sdc} {
+    if {![info exists ::sdc_session]} {
+        set ::sdc_session flow
+    }
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach command $queries {
         rename ::$command ::loose_$command

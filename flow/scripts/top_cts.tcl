@@ -341,6 +341,7 @@ proc group_arrivals {} {
         foreach corner {ss ff} {
             set values [dict get $corners $corner]
             dict set means $group $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            dict set means $group ${corner}_min [tcl::mathfunc::min {*}$values]
         }
     }
     return $means
@@ -381,19 +382,41 @@ proc slice_row_arrivals {} {
 # since more would spread the corners apart. The slice rows take no delay
 # stage: the trunk's taps give every row one wire length.
 #
-# The spine is brought as late as the socket port registers allow, toward
-# the slices' latest registers (pin arrival plus the view's latency), so
-# that those land within 55 ps of the spine's mean. The socket port
-# registers aim at 325 ps at SS, 25 ps under the limit. From this stage to
-# the final database of release run r5 they gained 6 ps and the spine's
-# mean about 28 ps, so the spine's mean may be at most 20 ps after them
-# here, which leaves about 10 ps of their 55 ps window after routing.
+# The socket port registers are balanced first, to 325 ps at SS, 25 ps
+# under their limit. The spine is then brought toward the slices' latest
+# registers (pin arrival plus the view's latency), but at most 15 ps after
+# the earliest socket port register. From this stage to the final database
+# of release run r5 that gap grew by about 23 ps (the spine's mean by 28 ps,
+# the earliest socket register by 5 ps), and sign-off holds it within 55 ps.
+# The socket inputs' setup also loses what the mean gains on their
+# registers: release run r8's worst top path had 9.9 ps at a gap of 35.5 ps.
 set_propagated_clock [all_clocks]
 set stages {}
 set most 4
 set socket_target 325.0
+set socket_lead 15.0
 set most_socket 4
-set spine_most [expr {$socket_target + 20.0}]
+
+proc add_stages {group gap limit} {
+    set done [expr {[dict exists $::stages $group] ? [dict get $::stages $group] : 0}]
+    set count [expr {min(int(($gap + 13) / 26.0), $limit - $done)}]
+    if {$count <= 0} {
+        return 0
+    }
+    dict set ::groups $group head [delay_stages [dict get $::groups $group head] $count]
+    dict incr ::stages $group $count
+    return $count
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    set socket [dict get [group_arrivals] socket]
+    puts [format "balance: socket round %d, %.1f/%.1f ps, earliest %.1f ps at ss" $round \
+        [dict get $socket ss] [dict get $socket ff] [dict get $socket ss_min]]
+    if {![add_stages socket [expr {$socket_target - [dict get $socket ss]}] $most_socket]} {
+        break
+    }
+}
+
 set view_latency [dict get [slice_view_latency] ss]
 for {set round 0} {$round < 6} {incr round} {
     set means [group_arrivals]
@@ -402,27 +425,18 @@ for {set round 0} {$round < 6} {incr round} {
         set latest_band [tcl::mathfunc::max {*}[lmap {group corners} [dict filter $means key band*] {dict get $corners ss}]]
         set latest_row [tcl::mathfunc::max {*}[lmap {y corners} $row_means {dict get $corners ss}]]
         set slice_latest [expr {$latest_row + $view_latency}]
-        set target [tcl::mathfunc::max $latest_band [tcl::mathfunc::min [expr {$slice_latest - 45.0}] $spine_most]]
-        puts [format "balance: latest band %.1f ps, slices' latest registers %.1f ps (pins %.1f + view %.1f), spine target %.1f ps at ss" \
-            $latest_band $slice_latest $latest_row $view_latency $target]
+        set socket_earliest [dict get $means socket ss_min]
+        set target [tcl::mathfunc::max $latest_band \
+            [tcl::mathfunc::min [expr {$slice_latest - 45.0}] [expr {$socket_earliest + $socket_lead}]]]
+        puts [format "balance: latest band %.1f ps, earliest socket register %.1f ps, slices' latest registers %.1f ps (pins %.1f + view %.1f), spine target %.1f ps at ss" \
+            $latest_band $socket_earliest $slice_latest $latest_row $view_latency $target]
     }
     set lines {}
     set added 0
     dict for {group corners} $means {
-        if {$group eq "socket"} {
-            set gap [expr {$socket_target - [dict get $corners ss]}]
-            set limit $most_socket
-        } else {
-            set gap [expr {$target - [dict get $corners ss]}]
-            set limit $most
-        }
         lappend lines [format "%s %.1f/%.1f" $group [dict get $corners ss] [dict get $corners ff]]
-        set done [expr {[dict exists $stages $group] ? [dict get $stages $group] : 0}]
-        set count [expr {min(int(($gap + 13) / 26.0), $limit - $done)}]
-        if {$count > 0} {
-            dict set groups $group head [delay_stages [dict get $groups $group head] $count]
-            dict incr stages $group $count
-            incr added $count
+        if {$group ne "socket"} {
+            incr added [add_stages $group [expr {$target - [dict get $corners ss]}] $most]
         }
     }
     dict for {y corners} $row_means {

@@ -19,16 +19,20 @@ set_case_analysis 0 [get_ports test_mode]
 # sides, as the top does, and leaves the clock ideal, as the model was
 # written (sdc_session readback). The flow and sign-off drive every input.
 if {![info exists ::sdc_session]} {
-    set ::sdc_session flow
+    set ::sdc_session signoff
 }
-if {$::sdc_session ni {flow model readback}} {
-    error "sdc_session is $::sdc_session, expected flow, model or readback"
+if {$::sdc_session ni {signoff flow model readback}} {
+    error "sdc_session is $::sdc_session, expected signoff, flow, model or readback"
 }
 if {$::sdc_session ne "model"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
 # The top's row tap, a BUFx24 in SLVT, drives the clock pin and with it
-# the root net.
+# the root net, so the flow builds and times the tree with that cell.
+# Sign-off drives the pin with the specification's BUFx4.
+if {$::sdc_session eq "signoff"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 if {$::sdc_session eq "flow"} {
     set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
 }
