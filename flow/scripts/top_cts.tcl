@@ -317,13 +317,9 @@ buffer_groups [inputs $reg_leaves] 1000 BUFx12_ASAP7_75t_L clk_reg_root
 puts "clock tree: [dict size $groups] groups, $leaf_count spine leaves,\
     [llength $socket_leaves] of them socket leaves, [llength $reg_leaves] register clock leaves"
 
-# Balance
-# Every group of the top's registers is brought to the first round's latest
-# band mean at SS, within half a delay stage. A target that follows the
-# latest group climbs by each overshoot. A cluster gate pair that comes
-# later than the bands is left where it is. The slices are left where their
-# trunk reaches them. Each round is measured on a legal placement: a chain
-# legalized only afterwards spread out and came 110 ps later than measured.
+# Mean and earliest clock arrival at each group's registers, by corner.
+# Each round is measured on a legal placement: a chain legalized only
+# afterwards spread out and came 110 ps later than measured.
 proc group_arrivals {} {
     legalize
     estimate_parasitics -placement
@@ -331,18 +327,17 @@ proc group_arrivals {} {
     dict for {pin corners} [dict get [::clock_arrival::latencies lamar_sf_slice] clk] {
         set name [[sta::sta_to_db_inst [$pin instance]] getName]
         if {[dict exists $::group_of $name]} {
+            set group [dict get $::group_of $name]
             dict for {corner time} $corners {
-                dict lappend times [dict get $::group_of $name] $corner [sta::time_sta_ui $time]
+                dict lappend times [list $group $corner] [sta::time_sta_ui $time]
             }
         }
     }
     set means {}
-    dict for {group corners} $times {
-        foreach corner {ss ff} {
-            set values [dict get $corners $corner]
-            dict set means $group $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-            dict set means $group ${corner}_min [tcl::mathfunc::min {*}$values]
-        }
+    dict for {key values} $times {
+        lassign $key group corner
+        dict set means $group $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set means $group ${corner}_min [tcl::mathfunc::min {*}$values]
     }
     return $means
 }
