@@ -713,51 +713,96 @@ Clocks
 
 The core clock enters at the north edge of the spine. Sign-off holds every
 register on a port path within 5% of the period (55 ps) of the mean arrival,
-and the socket port registers must see at most 350 ps of insertion. The whole
-top is therefore balanced to one target of about 300 ps at the slow corner.
-The slice's own tree gets at most 150 ps, and the top's trunk reaches each
-slice's clock pin, at the middle of its spine edge, about 150 ps after the
-root, so that the slice's registers land on the same target. The register
-clock reaches only the register-port logic.
+and the socket port registers must see at most 350 ps of insertion. The slice's
+own tree was budgeted at 150 ps, so that the slices' registers could land
+within the same 55 ps of the spine's mean and the paths between spine and
+slices would need no hold delay. The register clock reaches only the
+register-port logic.
 
-The first tree of the slice (run ``s3``) gave 254 ps of mean insertion at
-SS, about 230 ps of it from the pin: four to five buffer stages, with every
-east-west clock wire crossing in the strip above the SRAMs. After routing it
-is 271 ps (run ``s6``). The 150 ps budget is therefore not met, and the
-slices' registers cannot land with the spine's at a target that keeps the
-socket port registers under 350 ps. The top's first tree (run ``t3``)
-balanced the spine to the slices' clock pins and put the socket port
-registers at 786 ps. The next tree balances the spine alone to about 300 ps
-and reaches each slice's pin as early as the trunk allows, so the slices'
-registers land later than the spine's by a known offset for each placement.
-Flat timing then carries that offset across the boundary, and the partition
-budgets are set from it.
+The top's tree has three parts, all built from the clock pin by
+``top_cts.tcl``:
 
-Flat timing on that tree (run ``f2``) showed the offset growing by about
-200 ps from the northern row of slices to the southern one, which no single
-set of budgets could hold. The tree therefore brings each row of slice clock
-pins to the arrival of the latest row, the southern one, with up to eight
-delay stages ahead of the row's tap. Its trunk nets keep the default wire
-rule: at twice the width and spacing they left 1,777 "Rect Only" markers
-where the wide wires bend (run ``t5``, first route). In a trial on the fixed slice outline the four rows came to
-269 to 285 ps at SS and 180 to 212 ps at FF at the pins. With the slice's
-own 255 ps, every slice's registers land about 200 ps after the top's at
-SS and about 120 ps at FF, which the budgets below state.
+- The spine's tree, in bands and clock-gate groups, each brought to one
+  target by BUFx4 delay stages of about 26 ps at SS.
+- The socket port registers' leaves, on a head of their own hung on the
+  spine's tree node nearest to them, so that their insertion scales with the
+  spine's trunk from FF to SS. They are balanced first, to 325 ps at SS.
+- The slice trunk, an H along the spine. A centre buffer midway between
+  rows 1 and 2 drives one buffer midway between rows 0 and 1 and one midway
+  between rows 2 and 3, and each of those drives the taps of its two rows.
+  Every row's tap sees one wire length, so all eight slice clock pins are
+  reached at one time without a delay stage.
 
-The socket port registers came at 343.2 ps mean and 349.5 ps at most at SS
-on the band drivers (run ``t5``), which left no room under the limit of
-350 ps. Run ``t7`` gave their leaves a driver of their own beside the clock
-pin, with ten BUFx4 delay stages up to 320 ps at SS. That met the limit
-(331.2 ps at most) but missed the window at FF: the delay stages slow by
-1.70 times from FF to SS and the wire-heavy trunk by 1.40, so the
-registers came 69 ps before the spine's mean at FF against 55.5 ps. Their
-head now hangs on the spine's tree node one level below the root, nearest
-to them, so that most of their insertion is the spine's own trunk and
-scales with it. The target is 300 ps at SS, since routing added about
-24 ps to the spine's trunk in ``t7``. On the placement of ``t7`` the tree
-then takes no delay stage, and the registers come at 287.6 ps at SS and
-217.4 ps at FF, against the spine's mean of 312.8 and 229.5 ps (run
-``t8``, clock tree stage).
+The slice's clock pin sits in its spine pin column at the height of the
+strip above the SRAMs (y = 102.9 um), and the top's row tap, a BUFx24 in
+SLVT, drives the slice's root net directly. The slice has no port buffer.
+The slice's flow builds and times its tree with that tap as the pin's
+driver, and its sign-off drives the pin with the specification's BUFx4.
+
+The spine's target is set once the socket port registers have settled: it
+is the slices' latest registers less 45 ps, but at most 15 ps after the
+earliest socket port register. From the tree stage to the final database
+of release run ``r5`` the spine's mean gained about 28 ps and the earliest
+socket register about 5 ps, so the gap reaches about 38 ps after routing,
+inside the window. The socket inputs' 722 ps count from the spine's mean,
+so each picosecond by which the mean passes their registers also comes out
+of those paths' setup.
+
+Weighing the structure
+~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.1 the slice's pin was at the middle of its spine edge, a
+BUFx12 port buffer at the strip's east end drove the root, and the top's
+trunk ran down the spine as a chain, with up to eight delay stages a row to
+bring every row to the southern one. The slices' registers landed 187.4 to
+214.5 ps after the spine's mean at SS and 97.7 to 157.0 ps at FF (release
+run ``r8``), and each slice carried 2,617 hold-chain cells for it.
+
+The landing is the sum of the trunk to the slice pin and the slice's own
+tree, against a spine mean that the socket port registers cap. Three ways
+were weighed, each at the clock tree stage on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Figures
+     - Run
+   * - slice pin at the strip's height, no port buffer
+     - slice tree 201.2 / 136.5 ps mean at SS / FF, against 235.5 / 157.5
+       as built; after global route 210.1 / 149.0 ps, 228.4 ps at the
+       latest register at SS
+     - ``s21``
+   * - H trunk balanced by tap position
+     - all four rows at 249.3 / 189.4 ps on the M5 estimate, against 105.8
+       to 275.6 ps unbalanced for the chain; 213.8 / 157.5 ps if the trunk
+       had M7's resistance
+     - ``t14``
+   * - spine as late as the socket port registers allow
+     - at a target of 370 ps the earliest socket register was 54.8 ps
+       before the spine's mean, already at the window's edge before routing
+     - ``t14``
+   * - the spine's row stations clocked with the slices
+     - arithmetic only, below
+     -
+
+Clocking the row stations with the slices would remove the offset only on
+the spine inputs (105 of the slice's 180 inputs). The cluster inputs are
+timed from the top's mean, because the top's port budgets count from the
+mean over the top's own registers, so their chains would stay. The
+crossing from the probe dispatch to the row stations would then need the
+same hold delay inside the spine, one path for each bit, and the late row
+stations would raise the mean that the socket port registers must stay
+within 55 ps of. It was not built.
+
+The first three are combined. With the socket port registers at about
+325 ps and the spine's mean at most 15 ps after the earliest of them, the
+spine's mean is about 340 ps at SS at the tree stage and about 370 ps once
+routed. The slices' latest registers come at about 249 + 228 = 477 ps at
+SS on the M5 estimate, so they land about 100 to 140 ps after the spine's
+mean, and the 55 ps target is missed. It would need the trunk and the
+slice's tree together at about 425 ps at SS, which neither a faster trunk
+(M7, 36 ps) nor the slice's tree as it stands gives.
 
 Budgets
 -------
@@ -811,11 +856,25 @@ the offset differed by row.
 
 The budgets are therefore set again in two parts:
 
-- The top's tree brings every row of slice clock pins to the arrival of
-  the latest row, so every slice's registers land on one offset after the
-  top's in all eight placements.
-- The slice's budgets state that offset as a window: 150 to 250 ps at SS
-  and at most 150 ps at FF.
+- The top's tree brings every row of slice clock pins to one arrival, so
+  every slice's registers land on one offset after the top's in all eight
+  placements. Since release 1.2 the H trunk does this by tap position.
+- The slice's budgets state that offset, counted between the slice's mean
+  and the spine's mean, as a window. Up to release 1.1 it was 150 to
+  250 ps at SS and at most 150 ps at FF. For release 1.2 it is 60 to
+  150 ps at SS and at most 110 ps at FF.
+
+The release 1.2 window comes from the clock tree stage of run ``t15`` with
+the routing growth of run ``r5``. The slice pins are reached at 249.3 ps at
+SS and 189.4 ps at FF, the slice's tree adds 210.1 and 149.0 ps at its mean
+(run ``s21``, global route), and the spine's mean is 340.8 and 245.8 ps,
+to which routing adds about 28 and 18 ps. The slice's mean then lands about
+90 ps after the spine's at SS and about 75 ps at FF. The FF bound of 110 ps
+leaves room for the trunk's own routing growth and the spread between the
+estimates and the extracted wires. The SS floor of 60 ps gives the input
+budgets 30 ps in hand. A slice that lands closer than 60 ps would take
+that much of its inputs' setup, so the floor follows the landing and is set
+again from flat timing whenever the structure changes.
 
 .. list-table::
    :header-rows: 1
@@ -825,15 +884,15 @@ The budgets are therefore set again in two parts:
      - Output, min / max
      - Reason
    * - ``spn_*``
-     - -150 / 294 ps
-     - 0 / 694 ps
+     - -110 / 384 ps
+     - 0 / 594 ps
      - an input arrives up to the FF offset before the slice's mean, and at
-       least the smaller SS offset (150 ps) before it against the row
+       least the smaller SS offset (60 ps) before it against the row
        station's 444 ps; an output leaves up to the larger SS offset
-       (250 ps) after the spine's mean
+       (150 ps) after the spine's mean
    * - ``clu_*``
-     - -150 / 328 ps
-     - 0 / 728 ps
+     - -110 / 418 ps
+     - 0 / 628 ps
      - the same against the bank's 444 ps with the top's port buffer and
        margin wire (34 ps), 478 ps together
    * - ``slice_id``, test and scan ports
@@ -860,20 +919,11 @@ about 120 ps later at FF.
 
 The chains cost about 2,800 SLVT buffers, close to 9% of the slice's
 cells, only because the slice's registers clock that much later than the
-spine's. Two ways to remove the offset were weighed against the figures of
-runs ``t5`` and ``f3``:
-
-- The spine's row stations and queues could be clocked late, with the
-  slices. The top's budgets count from the mean over the spine's registers,
-  and the socket port registers must stay within 55 ps of that mean and
-  under 350 ps. The slices' registers land at about 540 ps at SS (285 ps of
-  trunk and 255 ps of slice tree), so a spine mean near them would take the
-  socket port registers past 350 ps. This cannot work with the slice's tree
-  as it is.
-- The slice's insertion could come down toward its budget of 150 ps, with
-  a tree from a tap at the middle of the strip. That would halve the offset
-  at FF and the chains with it. It needs a new slice tree and has not been
-  built.
+spine's. Release 1.2 shortens the offset with the slice pin at the strip,
+the H trunk and a later spine (section "Clocks"), and its FF window of
+110 ps shortens every chain by about 40 ps of delay. The target of at most
+300 chain cells a slice would need an FF offset near 0 ps, which none of
+the structures weighed there reaches.
 
 The chains therefore stay. Since run ``s9`` each load of an input taps its
 chain only as far as its own slack needs, so the table's clock-gate enables
@@ -920,8 +970,8 @@ From commit 922f891 the views carry the derates in their checks
 slice as flat timing does. The budgets are then split between the levels
 as follows, and one set holds in all eight placements:
 
-- The slice takes up to 150 ps of the FF offset, by its minimum input
-  delays of -150 ps and the hold chains they give (unchanged).
+- The slice takes up to 110 ps of the FF offset (150 ps up to release
+  1.1), by its minimum input delays and the hold chains they give.
 - The top takes what a placement's offset has beyond that, path by path,
   by its own hold repair on the derated views: 7.0 ps in the southern row
   in ``r8``. The top's tree gives every row one arrival at SS, so the

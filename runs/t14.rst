@@ -53,9 +53,37 @@ The socket port registers limit how late the spine may go (at most 350 ps,
 and inside 55 ps of the spine's mean), which puts the spine's mean at about
 370 ps at SS at best. None of the options tried meets the 55 ps target.
 
+Spine target, run t14d
+----------------------
+
+The H trunk with the spine brought toward the slices: the target was the
+slices' latest registers less 45 ps, capped at 370 ps at SS. Its log does
+not record the clock wire layer of the estimate; the slice pins came at
+223.0 ps at SS and 163.6 ps at FF, between the M5 and M7 figures above.
+
+.. code-block:: text
+
+   cts_tree: ss spine registers 4285, insertion min 307.8 max 380.0 mean 362.6 ps
+   cts_tree: ss socket port registers 78, insertion min 307.8 max 316.8 mean 310.8 ps
+   cts_tree: ss slice registers by their views min 485.9 max 487.0 ps
+   cts_tree: ff spine registers 4285, insertion min 213.3 max 264.8 mean 247.2 ps
+   cts_tree: ff socket port registers 78, insertion min 213.3 max 220.5 mean 215.7 ps
+   cts_tree: ff slice registers by their views min 362.2 max 363.3 ps
+
+The slices then land 124 ps after the spine's mean at SS and 116 ps at
+FF by the views. The earliest socket port register is 54.8 ps before the
+spine's mean, 0.2 ps inside its window, and release run r5's routing
+moved that gap by about 20 ps, so a 370 ps target leaves no room. The
+target of the release 1.2 candidate is therefore the socket port
+registers' aim of 325 ps plus 20 ps.
+
+The view's latest-register latency (263.5 ps at SS, 199.1 ps at FF) is
+35 ps and 38 ps above the slice's own global-route report for its latest
+register (228.4 and 161.1 ps), so the landing figures by the views above
+are high by about that much. Flat timing gives the real figure.
+
 Not done
 --------
 
-The trial of an M6 to M7 layer range for the trunk (run ``t14d``) was
-started but not read. The budgets, the hold chains, the ECO items, the
+The budgets, the hold chains, the ECO items, the
 review and release 1.2 were not reached in this session.
