@@ -59,3 +59,24 @@ registers read 294.3 ps mean and 291.2 ps earliest before their stage,
 against 296.7 ps for the one register in ``t15b``. The stages chosen
 changed in one group (``band1``, one stage instead of two), and the
 spine's mean moved by 0.7 ps.
+
+Global route and the clock layers
+---------------------------------
+
+``t15c``'s tree was routed globally twice at 2 threads, as the flow does
+(clock nets on M4 to M7) and with ``set_routing_layers -clock M6-M7``, and
+timed on the global route's parasitics:
+
+.. code-block:: text
+
+   clock layers   slice pins SS / FF           spine mean SS / FF   socket mean SS
+   M4-M7          215.5 to 217.2 / 158.6 to 160.4   315.0 / 223.5        290.5 ps
+   M6-M7          215.4 to 217.1 / 158.5 to 160.3   315.3 / 223.9        290.3 ps
+
+The narrower layer range changed the slice pins by 0.1 ps, so it is not
+taken. On the global route's parasitics every arrival is lower than on the
+placement estimates (the slice pins by 32 ps, the spine's mean by 25 ps at
+SS). By the views the slices land 164 to 166 ps after the spine's mean at
+SS and 134 to 136 ps at FF; by the slice's mean (210.1 and 149.0 ps, run
+``s21``) about 111 ps and 85 ps. Both trial scripts stopped afterwards on a
+wrong argument to a wire-length report, after the figures above.
