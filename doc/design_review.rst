@@ -322,3 +322,74 @@ Findings from the layout
        it fails only on the pending row of run ``slice_s9``, which no longer
        matches a miss. The final database has 32,249 cells and 4,854.3 um2
        of cell area, against 31,904 and 4,818.0 um2 in run ``s9``.
+
+Clock structure of release 1.2
+------------------------------
+
+The clock structure of release 1.2 (section "Clocks" of the plan) was read
+before its first route by a reviewer with no part in it, who had the
+statement of work, the plan, the trial records and the change at 669ea9b.
+The reviewer worked both corners, all eight placements, scan shift,
+``clk_reg`` and each reset through it, and found the cases below. Pins, the
+H trunk's equal paths, the mirrored column, shift mode, ``clk_reg`` and the
+resets passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Both slice SDCs drove ``clk`` with the top's BUFx24 in SLVT in the
+       session that sign-off reads, where the slice's limits give a BUFx4
+       and sign-off refuses any driver above drive 8. The slice's ``sdc``
+       check, and CI's early sign-off with it, would fail.
+     - serious
+     - Sign-off's session drives ``clk`` with the BUFx4 again; only the
+       flow's own session uses the BUFx24 (3e29ce9).
+     - Run ``r9``: the slice's ``sdc`` check passes (20 of 20 items), and CI's early sign-off of the slice passes.
+   * - C2
+     - The spine was aimed at 345 ps whatever the socket port registers
+       reached. On ``r5``'s tree they stop at about 308 ps earliest after
+       one 26 ps stage, and with ``r5``'s routing growth the spine's mean
+       ends 60 ps after the earliest of them, against the 55.6 ps window.
+     - serious
+     - The socket port registers are balanced first, and the spine's target
+       is at most 15 ps after their earliest register (3e29ce9).
+     - Run ``t15c``: 18.8 ps at the tree stage.
+   * - C3
+     - The socket inputs' budget counts from the spine's mean, so a later
+       mean comes out of their setup: ``r8``'s worst top path (+9.9 ps)
+       had a gap of 35.5 ps, and 51.8 ps would put it at about -6 ps.
+     - moderate
+     - The same 15 ps limit at the tree stage keeps the routed gap near
+       ``r8``'s.
+     - Setup of the socket inputs in the top's sign-off of a release run; not yet read for ``r9``.
+   * - C4
+     - The landing check is not part of ``make signoff`` and had no pending
+       row, so its expected miss would go unrecorded.
+     - minor
+     - A pending row gives the landing figure of each release run. The
+       check stays outside ``make signoff``, whose steps are the sign-off
+       and the project's own pass criteria, because the 55 ps landing is a
+       target that release 1.2 is known to miss.
+     - Row ``slice_clock_landing`` of signoff/pending.
+   * - C5
+     - A slice that met the 55 ps target would land below the 60 ps SS
+       floor of the budgets and lose that much of its input setup, seen
+       only in flat timing.
+     - minor
+     - The plan says that the floor follows the landing and is set again
+       from flat timing whenever the structure changes.
+     - Flat timing's boundary setup at SS.
+   * - C6
+     - The integration notes still placed ``clk`` at the middle of the
+       spine edge with rows balanced by delay stages and the old window,
+       and the pending row described the tree with its port buffer.
+     - minor
+     - Both were rewritten with the plan.
+     - Integration notes, section "Clocks"; signoff/pending

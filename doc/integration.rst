@@ -58,8 +58,10 @@ Inside the slice every pin is on M4, on the two short edges beside the strip
 of logic above the SRAMs, because lower down those edges are SRAM. The spine
 edge (east as drawn) holds the ``spn_`` ports, ``slice_id``, the test pins
 and ``clk``, and the cluster edge (west as drawn) holds the ``clu_`` ports.
-``clk`` alone sits at the middle of the spine edge, and its net climbs over
-SRAM 3 on M5.
+``clk`` is one of the spine edge's pins, at the height of the strip
+(102.924 um), where the top's row tap drives the slice's clock root
+directly. Up to release 1.1 it sat at the middle of the spine edge and fed
+a port buffer in the strip.
 
 A mirror about the vertical axis keeps every y coordinate. In the east
 column the two edges trade places, so the spine edge faces west toward the
@@ -120,12 +122,14 @@ insertion from the ``clk`` pin at SS, so the chip's link layer can be
 balanced against that figure, and every register on a port path must lie
 within 55 ps (5% of the period) of the mean arrival.
 
-The trunk brings every row of slice clock pins to the arrival of the latest
-row, with delay stages ahead of the tap of each earlier row (plan, section
-"Clocks"). All eight slices' registers then land on one offset after the
-spine's. The slice's budgets state that offset as a window of 150 to 250 ps
-at SS and at most 150 ps at FF (plan, section "Budgets set again from flat
-timing"). The arrival measured at each slice's clock pin is given under
+The slice trunk is an H down the spine whose taps give every row one wire
+length, so all eight slice clock pins are reached at one time (plan,
+section "Clocks"). All eight slices' registers then land on one offset
+after the spine's. The slice's budgets state that offset as a window of 60
+to 150 ps at SS and at most 110 ps at FF (plan, section "Budgets set again
+from flat timing"). The slices' registers do not land within 55 ps of the
+spine's mean, which was the target; the figures are under "Figures and
+their runs". The arrival measured at each slice's clock pin is given under
 "Figures and their runs".
 
 ``rst_n`` and ``rst_reg_n`` are active low and may assert asynchronously.

@@ -596,3 +596,30 @@ after detailed routing the figures are on extracted parasitics.
      - not run
      - slice pin at the strip without a port buffer: 201.2 / 136.5 ps mean insertion (235.5 / 157.5 as built); H trunk: four rows at 249.3 / 189.4 ps, slices still 196 ps after the spine's mean at SS by the views
      - `t14 <t14.rst>`_
+   * - ``p1``
+     - top placement of 1e7ab37 with ``repair_design -max_wire_length 100``
+     - placement
+     - +21.8 (+22.3 without)
+     - 0.0
+     - 
+     - not run
+     - 385 more buffers; no slice input net over 100 um (52 before, up to 372 um)
+     - `p1 <p1.rst>`_
+   * - ``t15``
+     - top clock tree of the release 1.2 candidate (669ea9b, 3e29ce9, c98da51) on ``s21``'s slice views; global route with two clock layer ranges
+     - global route
+     - +23.0 (``t15c``, clock tree)
+     - 0.0
+     - +9.1 (FF)
+     - not read
+     - spine mean 340.1 ps, socket port registers 324.3 ps (earliest 321.3) at SS; group means fixed (each group had been measured by one register); M6 to M7 clock layers: no change at the slice pins
+     - `t15 <t15.rst>`_
+   * - ``r9``
+     - both levels, c98da51, ``make signoff`` from a clean clone, 8 threads
+     - slice signed off with ``--record``; top in progress
+     - +31.5 slice
+     - 0.0
+     - +3.3 slice (FF)
+     - 0 markers (slice)
+     - slice: SIGNOFF FAIL on ``record`` alone (figures of release 1.1), then SIGNOFF PASS with ``--record``; 1,986 chain cells a slice (2,617 in ``r8``); slice insertion 199.7 ps mean at SS (230.4)
+     - `r9 <r9.rst>`_

@@ -20,15 +20,15 @@ lamar_sf_slice,bench_diff_set_update_rate_pct,80
 lamar_sf_slice,bench_miss_latency_cycles,11
 lamar_sf_slice,bench_probe_rate_pct,100
 lamar_sf_slice,bench_same_set_update_rate_pct,100
-lamar_sf_slice,cell_area_um2,4913.43
+lamar_sf_slice,cell_area_um2,4814.64
 lamar_sf_slice,core_area_um2,18421.4
 lamar_sf_slice,die_area_um2,19393.5
 lamar_sf_slice,excepted_endpoints,0
 lamar_sf_slice,exceptions,3
-lamar_sf_slice,hold_slack_ns,0.000202
+lamar_sf_slice,hold_slack_ns,0.003284
 lamar_sf_slice,period_ns,1.111
-lamar_sf_slice,power_mw,28.1643
-lamar_sf_slice,setup_slack_ns,0.003309
+lamar_sf_slice,power_mw,28.1543
+lamar_sf_slice,setup_slack_ns,0.031476
 lamar_sf_slice,synth_cells,27762
-lamar_sf_slice,timed_endpoints,22930
-lamar_sf_slice,wire_length_um,307889
+lamar_sf_slice,timed_endpoints,22938
+lamar_sf_slice,wire_length_um,297189

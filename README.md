@@ -45,6 +45,39 @@ off both levels but failed the views' read-back):
   the reason earlier flat timing had a margin the plan could not explain
   (run `t13`, [runs/t13.rst](runs/t13.rst)).
 
+## Release 1.2 (not signed off yet)
+
+Release 1.1 stays the signed-off release. Main from commit c98da51 carries
+the clock structure of release 1.2 (plan, section "Clocks"): the slice's
+clock pin at the strip's height with no port buffer, an H trunk at the top
+that reaches all eight slice pins at one time without delay stages, the
+spine brought as late as the socket port registers allow, and slice
+budgets of 60 to 150 ps at SS and 110 ps at FF in place of 150 to 250 and
+150 ps. A reviewer with no part in the change worked it through before its
+first route (design review, rows C1 to C6), and two of the faults found
+were fixed before the candidate run.
+
+The candidate run `r9` (`make signoff` on a clean clone of c98da51,
+[runs/r9.rst](runs/r9.rst)) is not a release: its slice sign-off failed
+only the `record` check, because the figures recorded from release 1.1
+no longer hold for the new design, and they have to be recorded from a
+build before a release run.
+The slice's figures have been recorded from `r9`'s databases with
+`signoff run --record` (SIGNOFF PASS, 27 checks). The top's part of `r9`
+had reached its ECO when this was written.
+
+| Figure | Release 1.1 (`r8`) | Candidate (`r9`) |
+|---|---|---|
+| Slices after the spine's mean, latest register, SS | 187.4 to 214.5 ps (flat timing) | about 125 ps (views, top global route) |
+| The same at FF | 97.7 to 157.0 ps (flat timing) | about 92 ps (views, top global route) |
+| Hold-chain cells a slice | 2,617 | 1,986 |
+| Slice cells (without taps and fill) | 32,476 | 31,812 |
+| Slice clock insertion, mean at SS | 230.4 ps | 199.7 ps |
+| Slice setup at SS, hold at FF (sign-off) | +3.3 ps, +0.2 ps | +31.5 ps, +3.3 ps |
+| Slice power with the workload | 28.16 mW | 28.15 mW |
+The landing target of 55 ps and the chain target of at most 300 cells a
+slice are missed; signoff/pending gives each with its cause and attempts.
+
 ## Targets
 
 The figures below come from release run `r8` unless another run is named.
