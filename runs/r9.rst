@@ -78,3 +78,29 @@ The slice's sign-off ran again on ``r9``'s databases with ``--record``
 lamar_sf_slice`` (27 checks) and wrote the slice's figures to
 runs/signoff.csv: cell area 4,814.64 um2, setup +31.5 ps, hold +3.3 ps,
 power 28.15 mW, wire length 297,189 um.
+
+Top ECO
+-------
+
+The routed top came to the ECO at -61.4 ps at SS, on a path from the row 1
+station's ``east_reg_done`` (clocked at 405.2 ps) across the spine to
+``u_reg_port.read_hold[20]``, with 42 slew pins. Hold was met at both
+corners (+5.1 ps at FF).
+
+.. code-block:: text
+
+   eco_before: ss WNS -61.4 ps, TNS -119.7 ps, worst hold slack 31.7 ps
+   eco_before: ff WNS 148.4 ps, TNS 0.0 ps, worst hold slack 5.1 ps
+   eco_before: 42 slew, 0 capacitance, 0 fanout violations
+   eco: 97 instances changed or added, 203 nets with new guides
+   eco: 0 DRC markers
+   eco_after: ss WNS -10.8 ps, TNS -10.8 ps, worst hold slack 31.6 ps
+   eco_after: ff WNS 147.9 ps, TNS 0.0 ps, worst hold slack 5.0 ps
+   eco_after: 0 slew, 0 capacitance, 0 fanout violations
+   eco: round 2 for what the last route left
+   eco: wire slew, 2 nets split by 8 buffers
+   eco: 44 instances changed or added, 81 nets with new guides
+
+Unlike release run ``r8``, hold at the slice inputs did not move between
+rounds: no hold path failed before or after the first round. Each round's
+took about 50 minutes, most of it in the detailed route, since every wire is laid again.
