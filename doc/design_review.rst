@@ -360,7 +360,7 @@ resets passed.
      - serious
      - The socket port registers are balanced first, and the spine's target
        is at most 15 ps after their earliest register (3e29ce9).
-     - Run ``t15c``: 18.8 ps at the tree stage.
+     - Run ``t15c``: 18.8 ps at the tree stage. The routed gap in a sign-off is not yet measured (``r9`` stopped before the top's sign-off).
    * - C3
      - The socket inputs' budget counts from the spine's mean, so a later
        mean comes out of their setup: ``r8``'s worst top path (+9.9 ps)
@@ -368,7 +368,7 @@ resets passed.
      - moderate
      - The same 15 ps limit at the tree stage keeps the routed gap near
        ``r8``'s.
-     - Setup of the socket inputs in the top's sign-off of a release run; not yet read for ``r9``.
+     - Setup of the socket inputs in the top's sign-off of a release run; not yet measured, since ``r9`` stopped before it.
    * - C4
      - The landing check is not part of ``make signoff`` and had no pending
        row, so its expected miss would go unrecorded.
@@ -385,7 +385,7 @@ resets passed.
      - minor
      - The plan says that the floor follows the landing and is set again
        from flat timing whenever the structure changes.
-     - Flat timing's boundary setup at SS.
+     - Flat timing's boundary setup at SS: 101.5 ps on ``r9``'s second ECO round, with the slices' means 95.5 to 98.6 ps after the spine's.
    * - C6
      - The integration notes still placed ``clk`` at the middle of the
        spine edge with rows balanced by delay stages and the old window,

@@ -800,7 +800,11 @@ The first three are combined. With the socket port registers at about
 spine's mean is about 340 ps at SS at the tree stage and about 370 ps once
 routed. The slices' latest registers come at about 249 + 228 = 477 ps at
 SS on the M5 estimate, so they land about 100 to 140 ps after the spine's
-mean, and the 55 ps target is missed. It would need the trunk and the
+mean, and the 55 ps target is missed. Flat timing on the top of run ``r9``
+after its second ECO round measured 117.1 to 120.2 ps at SS and 87.7 to
+90.2 ps at FF at the latest register, against 187.4 to 214.5 and 97.7 to
+157.0 ps in release run ``r8``, with the slices' means 95.5 to 98.6 ps and
+74.7 to 77.2 ps after the spine's. It would need the trunk and the
 slice's tree together at about 425 ps at SS, which neither a faster trunk
 (M7, 36 ps) nor the slice's tree as it stands gives.
 

@@ -616,10 +616,10 @@ after detailed routing the figures are on extracted parasitics.
      - `t15 <t15.rst>`_
    * - ``r9``
      - both levels, c98da51, ``make signoff`` from a clean clone, 8 threads
-     - slice signed off with ``--record``; top in progress
-     - +31.5 slice
+     - slice signed off with ``--record``; top stopped in its third ECO round
+     - +31.5 slice, -4.4 top (second ECO round)
      - 0.0
      - +3.3 slice (FF)
      - 0 markers (slice)
-     - slice: SIGNOFF FAIL on ``record`` alone (figures of release 1.1), then SIGNOFF PASS with ``--record``; 1,986 chain cells a slice (2,617 in ``r8``); slice insertion 199.7 ps mean at SS (230.4)
+     - slice: SIGNOFF FAIL on ``record`` alone (figures of release 1.1), then SIGNOFF PASS with ``--record``; 1,986 chain cells a slice (2,617 in ``r8``); slice insertion 199.7 ps mean at SS (230.4); flat timing on the second round: slices' latest registers 117.1 to 120.2 ps after the spine's mean at SS and 87.7 to 90.2 ps at FF, boundary setup 101.5 ps, hold 16.5 ps
      - `r9 <r9.rst>`_

@@ -100,7 +100,71 @@ corners (+5.1 ps at FF).
    eco: round 2 for what the last route left
    eco: wire slew, 2 nets split by 8 buffers
    eco: 44 instances changed or added, 81 nets with new guides
+   eco: 0 DRC markers
+   eco_after2: ss WNS -4.4 ps, TNS -7.2 ps, worst hold slack 32.5 ps
+   eco_after2: ff WNS 143.1 ps, TNS 0.0 ps, worst hold slack 5.5 ps
+   eco_after2: 2 slew, 0 capacitance, 0 fanout violations
+   eco: round 3 for what the last route left
+
+The second round left -4.4 ps of setup at SS and two slew pins, so the
+ECO did not meet the target of two rounds. The run was stopped at 22:06 in
+the third round, at the end of the working session, since neither that
+round nor the top's sign-off could finish before it. The top was therefore
+neither finished nor signed off, and the views, scan-shift, four-state,
+share and bench steps of ``make signoff`` did not run.
 
 Unlike release run ``r8``, hold at the slice inputs did not move between
 rounds: no hold path failed before or after the first round. Each round's
 took about 50 minutes, most of it in the detailed route, since every wire is laid again.
+
+Flat timing on the second round's database
+------------------------------------------
+
+Since the top never reached its final stage, flat timing was run by hand
+on the top's database and extraction after the second ECO round (the
+netlist written from ``9_eco.odb``, with ``eco_after2.spef``) and the
+slice's final netlist and extraction, in the four sessions of
+``make flat-timing`` (3 threads each), from 22:04 to 22:12:
+
+.. code-block:: text
+
+   ss func  setup_wns      -4.4 setup_tns        -5.3 hold_wns      25.4 hold_tns         0.0 boundary_setup     101.5 boundary_hold      55.0 landing +71.9/+120.2 MISS
+   ss shift setup_wns     337.1 setup_tns         0.0 hold_wns      25.4 hold_tns         0.0 boundary_setup    5173.4 boundary_hold      55.0 landing +71.9/+120.2 MET
+   ff func  setup_wns     145.4 setup_tns         0.0 hold_wns       4.2 hold_tns         0.0 boundary_setup     351.4 boundary_hold      16.5 landing +62.1/+90.2 MET
+   ff shift setup_wns     713.0 setup_tns         0.0 hold_wns       4.2 hold_tns         0.0 boundary_setup    5422.4 boundary_hold      16.5 landing +62.1/+90.2 MET
+
+The setup miss at SS is the top's own path that the third round was
+working on; every path across a slice boundary has 101.5 ps or more of
+setup at SS and 16.5 ps or more of hold at FF (48.7 and 10.2 ps in
+``r8``). The spine's mean is 376.7 ps at SS and 274.0 ps at FF. Against
+it the slices' registers land as follows (``make landing-check`` on these
+files fails, as expected, on all eight slices):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register
+     - Slice mean
+     - Latest register
+     - Release 1.1 (``r8``), latest
+   * - SS
+     - +71.9 to +75.1 ps
+     - +95.5 to +98.6 ps
+     - +117.1 to +120.2 ps
+     - +187.4 to +214.5 ps
+   * - FF
+     - +62.1 to +64.6 ps
+     - +74.7 to +77.2 ps
+     - +87.7 to +90.2 ps
+     - +97.7 to +157.0 ps
+
+The slices' means lie inside the budgets' window (60 to 150 ps at SS, at
+most 110 ps at FF) in all eight placements, with 35 ps to spare at FF, so
+one set of budgets holds. The 55 ps landing target is missed by 65 ps at
+SS and 35 ps at FF at the latest register.
+
+Not done in this run: the top's third ECO round and final stage, both
+levels' ``--record`` for the top, the top's sign-off, the views and the
+project's other checks. A release run on a commit that carries both
+levels' recorded figures is the next step.

@@ -63,13 +63,19 @@ only the `record` check, because the figures recorded from release 1.1
 no longer hold for the new design, and they have to be recorded from a
 build before a release run.
 The slice's figures have been recorded from `r9`'s databases with
-`signoff run --record` (SIGNOFF PASS, 27 checks). The top's part of `r9`
-had reached its ECO when this was written.
+`signoff run --record` (SIGNOFF PASS, 27 checks). The top's ECO was left
+at -4.4 ps of setup at SS and two slew pins after two rounds, and the run
+was stopped in the third round at the end of the working session, so the
+top has no sign-off and no recorded figures. Flat timing was run by hand
+on the second round's database.
 
 | Figure | Release 1.1 (`r8`) | Candidate (`r9`) |
 |---|---|---|
-| Slices after the spine's mean, latest register, SS | 187.4 to 214.5 ps (flat timing) | about 125 ps (views, top global route) |
-| The same at FF | 97.7 to 157.0 ps (flat timing) | about 92 ps (views, top global route) |
+| Slices after the spine's mean, latest register, SS | 187.4 to 214.5 ps (flat timing) | 117.1 to 120.2 ps (flat timing, second ECO round) |
+| The same at FF | 97.7 to 157.0 ps (flat timing) | 87.7 to 90.2 ps (flat timing, second ECO round) |
+| Closest boundary setup at SS, hold at FF (flat) | 48.7 ps, 10.2 ps | 101.5 ps, 16.5 ps |
+| Top setup at SS, hold at FF | +9.9 ps, +7.7 ps (sign-off) | -4.4 ps, +5.5 ps after the second ECO round (not finished) |
+| Top ECO rounds | 3 | 2 run, a third needed |
 | Hold-chain cells a slice | 2,617 | 1,986 |
 | Slice cells (without taps and fill) | 32,476 | 31,812 |
 | Slice clock insertion, mean at SS | 230.4 ps | 199.7 ps |
