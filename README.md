@@ -129,10 +129,14 @@ whole, flat timing at both corners in both modes, and every project check
 listed under "Building and testing".
 
 Open, each in [signoff/pending](signoff/pending) with its figure and
-cause: the slice's clock insertion (230.4 ps at SS in `r5` to `r8`)
-against the plan's 150 ps, where runs `s19` and `s20` tried five trees
-without reaching it ([runs/s19.rst](runs/s19.rst)); and the different-set
-update rate (80 per 100). Neither is judged by the sign-off command.
+cause: the slice's clock insertion (230.4 ps at SS in `r5` to `r8`,
+199.7 ps in `r9`) against the plan's 150 ps, with its hold-chain cells
+against release 1.2's target of 300 a slice; the slices' landing against
+the spine's mean (117.1 to 120.2 ps at SS in `r9`) against release 1.2's
+target of 55 ps, which `make landing-check` checks outside `make signoff`;
+and the different-set update rate (80 per 100). None is judged by the
+sign-off command. Release 1.2 itself is open: its candidate `r9` did not
+finish (section "Release 1.2").
 
 Weak points, found by runs and reasoning, that no check fails on:
 
