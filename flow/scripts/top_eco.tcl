@@ -42,9 +42,7 @@ puts [format "eco_before: %d slew, %d capacitance, %d fanout violations" \
 
 # A route that meets timing and the electrical limits needs no ECO: the
 # stage then copies the routed database, since this session's extraction has
-# dropped the router's patches. detailed_route cannot
-# keep the existing wires (on the top of run t4 it assigned tracks to all
-# 388,000 wires again), so an ECO costs a whole route.
+# dropped the router's patches.
 proc worst {scene kind} {
     return [sta::worst_slack_scene [sta::find_scene $scene] $kind]
 }
@@ -154,6 +152,27 @@ proc split_wire_slew_nets {threshold_ps group} {
     return $made
 }
 
+proc destroy_wires {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+# Detailed route, returning the markers of the router's last report. A
+# missing report counts as a failure.
+proc route_eco {drc_file} {
+    file delete $drc_file
+    detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+    if {![file exists $drc_file]} {
+        error "the router wrote no DRC report"
+    }
+    set channel [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $markers
+}
+
 # Rounds
 # The hold repair judges the nets that repair_design changed by their
 # placement estimates. In run t10 (round one alone) it ended at +5.7 ps by
@@ -166,8 +185,8 @@ proc split_wire_slew_nets {threshold_ps group} {
 # extracted, and routes again. It runs only when the first round's
 # extraction shows a hold, slew or capacitance violation.
 #
-# Each round routes every signal net again, clock nets too, so a net that
-# the round did not touch can still come out longer. In release run r7 the
+# Up to r9 each round routed every signal net again, clock nets too, so a
+# net that the round did not touch could still come out longer. In release run r7 the
 # second round left 15 pins over the slew limit (a scan-enable net of 63
 # loads at up to 323.8 ps, whose driver was a BUFx24 already) and a shift
 # path at -2.8 ps of hold at FF, whose capture clock's leaf wire had
@@ -226,7 +245,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     foreach port {scan_en test_mode} {
         set_case_analysis 0 [get_ports $port]
     }
-    repair_timing -setup -setup_margin 5 -max_passes 2 -max_iterations 100 -verbose
+    # In run r9 the first round aimed 5 ps over the limit on placement
+    # estimates and its route's extraction gave -10.8 ps at SS, the second
+    # -4.4 ps: the estimates were up to 15.8 ps optimistic on the repaired
+    # paths, so the repair aims 15 ps over.
+    repair_timing -setup -setup_margin 15 -max_passes 2 -max_iterations 100 -verbose
     # As in the clock tree stage, HB4xp67 may serve for hold.
     set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
     unset_dont_use $hold_cells
@@ -255,7 +278,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             dict set changed_insts $name 1
         }
     }
-    set rerouted 0
+    set touched_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
@@ -270,21 +293,21 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
                 }
             }
         }
-        incr rerouted $touched
-    }
-    # detailed_route reads the wires that stay as its own first try and lays
-    # new ones over them: on the top of t4, keeping the untouched nets' wires
-    # gave 1.45 million markers after the first iteration. Every signal wire
-    # therefore goes, and the router starts again from the global route's
-    # guides, which the incremental global route has updated for the touched
-    # nets.
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$touched} {
+            lappend touched_nets $net
         }
     }
-    puts [format "eco: %d instances changed or added, %d nets with new guides" \
-        [dict size $changed_insts] $rerouted]
+    # Incremental route: only the touched nets lose their wires, and every
+    # other net keeps its wires as the router's starting point. In runs t4
+    # and s12 the router of that time laid every net again over kept wires
+    # (1.4 million markers in its first pass), so until r9 every signal wire
+    # went and each round cost a whole route (about 50 minutes in r9). The
+    # router on this machine keeps them: on a small block routed by the flow
+    # (run e1) 13 touched nets of 451 routed in half the time of a full
+    # re-lay, and 373 nets came out unchanged.
+    destroy_wires $touched_nets
+    puts [format "eco: %d instances changed or added, %d nets rerouted, the other nets keep their wires" \
+        [dict size $changed_insts] [llength $touched_nets]]
     global_route -end_incremental
 
     check_placement -verbose
@@ -292,14 +315,21 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     check_layout
 
     set drc_file $report_dir/eco_drc.rpt
-    file delete $drc_file
-    detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
-    if {![file exists $drc_file]} {
-        error "the router wrote no DRC report"
+    # A route on kept wires can stop on a pin without an access point
+    # (DRT-1231) or end with markers. The round then falls back to the
+    # whole re-lay that every round made up to r9, and the log says so.
+    set failed [catch {route_eco $drc_file} markers]
+    if {$failed || $markers > 0} {
+        puts "eco: the route on kept wires [expr {$failed ? "stopped: $markers" : "left $markers DRC markers"}]; every signal wire is laid again"
+        set all {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend all $net
+            }
+        }
+        destroy_wires $all
+        set markers [route_eco $drc_file]
     }
-    set channel [open $drc_file]
-    set markers [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
     puts "eco: $markers DRC markers"
     if {![design_is_routed]} {
         error "the design has unrouted nets"
