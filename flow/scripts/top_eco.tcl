@@ -10,10 +10,11 @@ source flow/scripts/top_corners.tcl
 
 load_stage 9_route
 set block [ord::get_db_block]
-set rules $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # The rules hold one process corner, so both timing corners read the same
-# SPEF, after the SDC so that its loads count.
+# SPEF, after the SDC so that its loads count. The extraction runs in a
+# session of its own on the stage's written database (top_extract.tcl), so
+# that this session's wires stay as the router left them.
 # A net that the repair makes or changes has no extracted parasitics. With
 # the extraction alone the repair judged such nets by wire-load models
 # (EST-0027), which count no wire: in run t9 it inserted 84 buffers for 69
@@ -21,15 +22,19 @@ set rules $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # scan_out_buffer_3/Y at 379 ps. Placement estimates made ahead of reading
 # the extraction set the source for the nets that the repair touches,
 # while every other net keeps its extracted parasitics.
-proc read_extracted {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::rules
-    write_spef $::build/$name.spef
+proc read_extracted {stage name} {
+    set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+    exec env EXTRACT_STAGE=$stage EXTRACT_NAME=$name openroad -no_init -no_splash -exit \
+        -threads $threads flow/scripts/top_extract.tcl >& $::build/logs/extract_$name.log
+    if {![file exists $::build/$name.spef]} {
+        error "the extraction of $stage wrote no $name.spef"
+    }
     foreach corner {ss ff} {
         read_spef -corner $corner $::build/$name.spef
     }
 }
-read_extracted eco_before
+file delete $build/eco_before.spef
+read_extracted 9_route eco_before
 read_built_constraints
 estimate_parasitics -placement
 foreach corner {ss ff} {
@@ -41,8 +46,7 @@ puts [format "eco_before: %d slew, %d capacitance, %d fanout violations" \
     [sta::max_fanout_violation_count]]
 
 # A route that meets timing and the electrical limits needs no ECO: the
-# stage then copies the routed database, since this session's extraction has
-# dropped the router's patches.
+# stage then copies the routed database.
 proc worst {scene kind} {
     return [sta::worst_slack_scene [sta::find_scene $scene] $kind]
 }
@@ -298,13 +302,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
     }
     # Incremental route: only the touched nets lose their wires, and every
-    # other net keeps its wires as the router's starting point. In runs t4
-    # and s12 the router of that time laid every net again over kept wires
-    # (1.4 million markers in its first pass), so until r9 every signal wire
-    # went and each round cost a whole route (about 50 minutes in r9). The
-    # router on this machine keeps them: on a small block routed by the flow
-    # (run e1) 13 touched nets of 451 routed in half the time of a full
-    # re-lay, and 373 nets came out unchanged.
+    # other net keeps its wires as the router's starting point. In runs t4,
+    # s12 and r10 the router laid every net again over kept wires (1.4 and
+    # 2.7 million markers in its first pass; r10's session then crashed),
+    # because the stage had extracted in its own session, which orders the
+    # wires again; until r9 every signal wire therefore went and each round
+    # cost a whole route (about 50 minutes in r9). On wires as the router
+    # left them it keeps them: on the routed slice of r10 (run e2) 32,240 of
+    # 32,292 nets came out unchanged with 0 markers, and on a small block
+    # (run e1) an extraction in the session brought the old behaviour back.
     destroy_wires $touched_nets
     puts [format "eco: %d instances changed or added, %d nets rerouted, the other nets keep their wires" \
         [dict size $changed_insts] [llength $touched_nets]]
@@ -336,10 +342,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     check_antennas -report_file $report_dir/eco_antennas.txt
 
-    # Written ahead of extraction, which drops the router's patches
     write_stage 9_eco
     set after_name [expr {$round == 1 ? "eco_after" : "eco_after$round"}]
-    read_extracted $after_name
+    file delete $build/$after_name.spef
+    read_extracted 9_eco $after_name
     report_corners $after_name
     puts [format "$after_name: %d slew, %d capacitance, %d fanout violations" \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
