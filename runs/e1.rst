@@ -78,12 +78,28 @@ scratch script counted pins rather than comparing them, so the 25 nets
 whose single load was replaced by a buffer kept their old wires to the
 moved pin; the router mended them within the same passes.
 
+Extraction in the session
+-------------------------
+
+The first ECO on kept wires at the top (run ``r10``, commit 13930ee)
+counted 2.7 million markers in the router's first pass and crashed, as
+``t4`` and ``s12`` had. Those stages, unlike the scratch scripts above,
+extract in their own session before they route. The ``touched`` script of
+``e1`` run again with ``extract_parasitics`` ahead of its edits (03:00
+UTC on 2026-12-24) ended in the same way: "pin not visited" for nets that
+it had not touched, and no route. The extraction orders every net's
+wires again in the database (and drops the router's patches, as the stage
+had long noted), and the router then does not take them as routed.
+
 What it decided
 ---------------
 
 The top's ECO (``top_eco.tcl``) now destroys only the wires of the nets
 that a round touched, and falls back to laying every wire again if that
-route stops or ends with markers. Its first run on the full top is recorded
+route stops with an error or ends with markers (a crash, as in ``r10``,
+cannot be caught). From commit 0a0e3b0 it extracts in a session of its
+own (``top_extract.tcl``) on the database that it has written, so that its
+own session keeps the wires as the router left them. Its first run on the full top is recorded
 with the run that used it. The slice's ECO is unchanged.
 
 Not settled here: how the time compares with a whole re-lay at the top,

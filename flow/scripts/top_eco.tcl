@@ -201,7 +201,12 @@ proc route_eco {drc_file} {
 set max_rounds 4
 for {set round 1} {$round <= $max_rounds} {incr round} {
     if {$round >= 2} {
-        if {[worst ss max] >= 0 && [worst ff max] >= 0
+        # From run r10 on, a setup miss of at most 20 ps at SS with hold,
+        # slew and capacitance met ends the rounds: the vt stage's setup
+        # swaps take it without a route. In r10 the second and third rounds'
+        # repair_timing found no setup violation where the extraction gave
+        # -8.6 ps, so further rounds only routed again.
+        if {[sta::time_sta_ui [worst ss max]] >= -20 && [worst ff max] >= 0
                 && [worst ss min] >= 0 && [worst ff min] >= 0 && [sta::max_slew_violation_count] == 0
                 && [sta::max_capacitance_violation_count] == 0} {
             break

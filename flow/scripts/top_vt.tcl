@@ -8,7 +8,8 @@
 # flavours of an ASAP7 cell share their outline and pins, so every wire and
 # the ECO's extraction stay valid.
 #
-# Phase slew: the driver of each pin over its slew limit goes to SLVT. At
+# Phase slew: cells on paths that miss setup at SS go to SLVT (from run
+# r10 on), then the driver of each pin over its slew limit goes to SLVT. At
 # the slow corner a BUFx2's output transition at 46 to 92 fF is 0.865 times
 # as long in SLVT as in LVT (the kit's Liberty tables), so the r6 pin comes
 # to about 306 ps. A faster driver can take hold slack from the paths
@@ -39,6 +40,11 @@ if {$phase eq "slew"} {
     report_corners vt_before
     puts [format "vt_before: %d slew, %d capacitance violations" \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    # Setup swaps on the extraction, as in the slice. In run r10 the ECO's
+    # second and third rounds left -8.6 ps at SS on a path from a row
+    # station (u_row0.east_response_valid) while their repair_timing found
+    # no setup violation on the same extraction, so rounds cannot take it.
+    puts "vt: [vt_swap_setup 10] cells to SLVT for setup"
     puts "vt: [vt_swap_slew] drivers to SLVT for slew"
     write_stage 9_vt_slew
 } else {
