@@ -632,3 +632,12 @@ after detailed routing the figures are on extracted parasitics.
      - 0 markers
      - the router takes kept wires as routed (``s12`` had seen 1.4 million markers): 32,240 of 32,292 slice nets unchanged, 1,061 s; the top's ECO now routes only the nets that a round touched
      - `e1 <e1.rst>`_
+   * - ``r10``
+     - both levels, 988d42f fast-forwarded to 13930ee, 0a0e3b0 and c565ae6 while running, ``make signoff`` from a clean clone, 8 threads
+     - slice signed off; top in its third ECO round when recorded
+     - +31.5 slice, -8.6 top (second ECO round)
+     - 0.0 slice
+     - +3.3 slice (FF)
+     - 0 markers (slice, top route and each ECO route)
+     - slice: SIGNOFF PASS (28 checks, ``record`` included), figures equal to ``r9``; top ECO on kept wires: first try crashed the router (extraction in the session), then 26 to 28 minutes a round (``r9``: about 50), setup -8.5 and -8.6 ps at SS after rounds 1 and 2, which the later rounds' repair did not see
+     - `r10 <r10.rst>`_

@@ -84,6 +84,29 @@ on the second round's database.
 The landing target of 55 ps and the chain target of at most 300 cells a
 slice are missed; signoff/pending gives each with its cause and attempts.
 
+The second candidate run, `r10` ([runs/r10.rst](runs/r10.rst)), is
+`make signoff` on a clean clone of 988d42f, fast-forwarded while it ran to
+the ECO changes below. Its slice repeated `r9`'s figures and gave
+`SIGNOFF PASS lamar_sf_slice` (28 checks, the `record` check included).
+Its top reached the ECO with the same figures as `r9`. The ECO's rounds
+now route only the nets that they touch and keep every other wire (runs
+`e1`, `e2`):
+
+- The first try crashed the router. The stage had extracted in its own
+  session, and the router does not take the re-ordered wires as routed.
+  Extraction now runs in a session of its own (`top_extract.tcl`).
+- With that fix, each round took 26 to 28 minutes, against about 50 in
+  `r9`, and every route ended with 0 markers.
+- Setup stayed at -8.5 and -8.6 ps at SS after rounds 1 and 2. From round 2
+  on, `repair_timing` found no setup violation on the same extraction.
+  The top's vt stage now swaps the cells of such paths to SLVT, as the
+  slice's does, and the rounds end once only a setup miss of at most 20 ps
+  is left. Neither change had been run to the end when this was written.
+
+`r10`'s top had not reached its final stage when the session ended, so
+the top still has no recorded figures, and release 1.2 still needs a
+`make signoff` on a commit that carries them.
+
 ## Targets
 
 The figures below come from release run `r8` unless another run is named.
@@ -135,19 +158,23 @@ against release 1.2's target of 300 a slice; the slices' landing against
 the spine's mean (117.1 to 120.2 ps at SS in `r9`) against release 1.2's
 target of 55 ps, which `make landing-check` checks outside `make signoff`;
 and the different-set update rate (80 per 100). None is judged by the
-sign-off command. Release 1.2 itself is open: its candidate `r9` did not
-finish (section "Release 1.2").
+sign-off command. Release 1.2 itself is open: neither candidate, `r9` or
+`r10`, finished its top (section "Release 1.2").
 
 Weak points, found by runs and reasoning, that no check fails on:
 
-- The top's ECO rounds do not converge steadily. Each round routes every
-  net again, and the hold of scan and cluster inputs that reach the slices
-  over long wires from BUFx2 input buffers (90 to 106 ps of wire, 300 to
-  364 ps of slew at the slice pin) moves by more than the round's 10 ps
-  margin. `r8` went from -7.3 ps at FF after round 1 to -29.3 ps at SS
-  after round 2 and was met after round 3; `t12` needed all four rounds
-  that the script allows. A route needing a fifth would leave the miss to
-  sign-off.
+- The top's ECO rounds do not converge steadily. Up to `r9` each round
+  routed every net again, and the hold of scan and cluster inputs that
+  reach the slices over long wires from BUFx2 input buffers moved by more
+  than the round's 10 ps margin. `r8` went from -7.3 ps at FF after round 1
+  to -29.3 ps at SS after round 2 and was met after round 3, and `t12`
+  needed all four rounds that the script allows. From `r10` the rounds keep
+  the untouched wires. But the repair of the second and later rounds does
+  not see a setup miss that the extraction shows (-8.6 ps in `r10`), while
+  a fresh session's repair on the same files finds it (8 endpoints). The
+  stage's session therefore hides it, for a cause that was not
+  confirmed. The vt stage's setup swaps are meant to take it; they have
+  not yet been run on the top.
 - The slices' latest registers land 157.0 ps after the spine's mean at FF
   in the southern row, 7.0 ps past the budgets' 150 ps window; the top's
   hold repair takes the rest on the derated views (plan, "Budgets").
