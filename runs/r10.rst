@@ -88,11 +88,17 @@ stages were up to date):
    eco_after2: 2 slew, 0 capacitance, 0 fanout violations
    eco: round 3 for what the last route left
    eco: 4 instances changed or added, 8 nets rerouted, the other nets keep their wires
+   eco: 0 DRC markers
+   eco_after3: ss WNS -8.6 ps, TNS -10.1 ps, worst hold slack 32.5 ps
+   eco_after3: ff WNS 153.9 ps, TNS 0.0 ps, worst hold slack 5.1 ps
+   eco_after3: 0 slew, 0 capacitance, 0 fanout violations
+   eco: round 4 for what the last route left
 
 The first round took 28 minutes from the stage's start to its route's
 extraction (02:51 to 03:19, the first extraction included), the second 26
 minutes (03:19 to 03:45), against about 50 minutes a round in ``r9``, and
-every route ended with 0 markers.
+every route ended with 0 markers. The third round (03:45 to 04:18)
+cleared the two slew pins.
 
 The rounds did not mend setup. The first round's repair aimed 15 ps over
 the limit and ended at +16.6 ps by its own parasitics; the extraction
@@ -118,12 +124,15 @@ Commit c565ae6 therefore gives the top's vt stage the slice's setup
 swaps (cells on failing paths to SLVT, with no change of wires), and ends
 the ECO's rounds from the second on when only a setup miss of at most
 20 ps at SS is left. ``r10``'s vt stage runs with the swaps; its ECO had
-read the old rule and goes on for up to four rounds.
+read the old rule and went on to a fourth round. Under the new rule the
+rounds would have ended after the third (setup -8.6 ps at SS, hold, slew
+and capacitance met), one more than the issue's target of two, since the
+second round left two slew pins.
 
 Not done when this record was written
 -------------------------------------
 
-At 04:00 UTC the ECO's third round was running. The vt, final and GDS
+At 04:19 UTC the ECO's fourth round was running. The vt, final and GDS
 stages, the top's sign-off with ``--record``, the views and the project's
 checks are queued behind it by hand (the steps of ``make signoff`` after
 the top's layout), and could not finish before the session's landing

@@ -95,8 +95,9 @@ now route only the nets that they touch and keep every other wire (runs
 - The first try crashed the router. The stage had extracted in its own
   session, and the router does not take the re-ordered wires as routed.
   Extraction now runs in a session of its own (`top_extract.tcl`).
-- With that fix, each round took 26 to 28 minutes, against about 50 in
-  `r9`, and every route ended with 0 markers.
+- With that fix, each round took 26 to 33 minutes, against about 50 in
+  `r9`, and every route ended with 0 markers. Round 3 cleared the last two
+  slew pins.
 - Setup stayed at -8.5 and -8.6 ps at SS after rounds 1 and 2. From round 2
   on, `repair_timing` found no setup violation on the same extraction.
   The top's vt stage now swaps the cells of such paths to SLVT, as the
