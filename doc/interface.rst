@@ -8,7 +8,8 @@ resource, the outcome is given, or it is said that the order is free.
 
 All times are in cycles of ``clk`` (1111 ps) unless a clock is named. A
 transfer on a valid/ready channel happens on a rising edge of ``clk`` at which
-both are high. Bit 0 is the least significant bit of every field.
+both are high. A sender may drop valid before the transfer, and an offer that
+is not taken has no effect. Bit 0 is the least significant bit of every field.
 
 Top-level ports
 ---------------
@@ -310,14 +311,17 @@ SHARED, and an empty mask frees the entry. Each socket probe ID gets exactly
 one response.
 
 A fill of a line that is not tracked takes an invalid way of its set if
-there is one. In a set whose eight ways are all valid it replaces a victim: a
-way whose not-recently-used bit is clear, else the way at the slice's
-rotating pointer, which resets to way 0. An uncorrectable way is never chosen.
-A line with a probe outstanding may be chosen. The victim's line stops being tracked
-at once, and a BINV multicast probe goes to its mask. Until every core in
-that mask has answered, probes and updates of the victim's line wait. If all
-eight ways of a set are uncorrectable, a fill into it is not recorded;
-every probe of that set is broadcast, so inclusion still holds.
+there is one. In a set whose eight ways are all valid it replaces a victim: the
+first way whose not-recently-used bit is clear, else the first way, each
+counted upward from the way at the slice's rotating pointer, wrapping from way 7 to way 0. The pointer resets to way 0
+and advances by one after every fill that replaces a valid entry. An
+uncorrectable way is never chosen. A line with a probe outstanding may be
+chosen. The victim's line stops being tracked at once, and a BINV multicast
+probe goes to its mask, also in a set that holds an uncorrectable entry.
+Until every core in that mask has answered, probes and updates of the
+victim's line wait. If all eight ways of a set are uncorrectable, a fill into
+it is not recorded; every socket probe of that set is broadcast, so
+inclusion still holds.
 
 Ordering where requests meet
 ----------------------------
@@ -343,7 +347,12 @@ ports show it as follows.
    * - Update or probe of a line with a probe or back-invalidation
        outstanding (multicast sent, answers missing)
      - It waits, and takes effect after the outstanding operation completes,
-       in the order in which they were accepted.
+       in the slice's order: updates of one port, and probes, each in the
+       order accepted, and an update against a probe as in the first two
+       rows.
+   * - Operations of different lines
+     - Free, also when one waits behind an outstanding operation and a later
+       one passes it.
    * - Socket responses of different slices
      - Free; responses of one slice leave in the order that slice completes
        them, which for probes of different lines is free.
@@ -427,10 +436,13 @@ spine, about 270 cycles after release.
 low. An access that is in progress is abandoned, and the next request after
 release is carried out normally.
 
-``rst_n`` alone does not disturb the register handshake. An access that is
-still requested when the register engine leaves reset is carried out once
-more, so a read returns a valid value and a write is repeated. While
-``rst_n`` is asserted, a register access waits.
+``rst_n`` alone does not disturb the register handshake. While it is
+asserted, a register access waits. An access acknowledged after the third
+edge of ``clk`` that follows the release has been carried out after the
+reset, so a read returns a value from after the reset and a write takes
+effect. An access acknowledged before ``rst_n`` asserts is complete and is
+not repeated, even while ``reg_req`` is still high. One acknowledged in
+between may have taken effect only before the reset.
 
 Registers
 ---------
@@ -530,7 +542,7 @@ Errors
 A single-bit error in an entry is corrected on every lookup, counted in
 SBE_COUNT, and written back when the write buffer has room. An entry with an
 uncorrectable error is never cleared, chosen as a victim or rewritten, and
-every probe of its set is broadcast to all sixteen cores.
+every socket probe of its set is broadcast to all sixteen cores.
 
 Test
 ----

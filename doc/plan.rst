@@ -197,9 +197,11 @@ response, or releases it when the operation produces none or goes to the
 replay queue. Responses in S3 can therefore never find the queue full.
 
 An update accepted by the slice is the ordering point for its line against
-socket probes. The probe at the head of the probe queue does not issue while
-an update of the same line waits in the update queue. Once the update has
-issued, the pipeline keeps the order.
+socket probes. At the slice's ports, an update accepted on ``clu_upd`` at or
+before the edge at which ``spn_prb`` takes a probe of its line takes effect
+first; one accepted later is free. The probe at the head of the probe queue
+does not issue while an update of the same line waits in the update queue.
+Once the update has issued, the pipeline keeps the order.
 
 Write buffer
 ~~~~~~~~~~~~
@@ -325,11 +327,11 @@ Victim choice and NRU
 
 A fill of a line that is not tracked takes, among the ways that are not bad,
 the lowest invalid way in an SRAM whose write buffer has room, else the
-lowest invalid way, else the first way with a clear NRU bit counted from the
-slice's rotating pointer, else the way at the pointer. The buffer term keeps
-fills into empty sets from all writing SRAM 0, which would hold a stream of
-them to one update in two cycles. The pointer
-advances by one after every fill that replaces a valid entry. Each write sets
+lowest invalid way, else the first way with a clear NRU bit, else the first
+way, each counted upward from the pointer's own way and wrapping from way 7
+to way 0. The buffer term keeps fills into empty sets from all writing SRAM
+0, which would hold a stream of them to one update in two cycles. The
+pointer advances by one after every fill that replaces a valid entry. Each write sets
 the NRU bit of the written entry and clears that of its word mate (unless
 the mate is bad), so NRU is only changed in the word being written.
 
@@ -414,8 +416,8 @@ seen ``clu_upd_ready`` high.
 ``rst_reg_n`` resets the register port in the ``clk_reg`` domain, and,
 through a synchroniser into ``clk``, the core-side half of its handshake.
 ``rst_n`` alone resets only the register engine. The handshake then still
-holds the request, so an access still requested after ``rst_n`` is carried
-out once more.
+holds the request, so an access not yet acknowledged when the engine leaves
+reset is carried out again.
 
 Spine
 -----
@@ -466,7 +468,9 @@ Spine to slice channels
    * - response
      - ``spn_rsp_valid``, ``spn_rsp_data[23:0]``, ``spn_rsp_credit``
      - six credits, one for each entry of the spine's response queue of that
-       slice, granted by the spine after its reset
+       slice, granted by the spine after its reset. The slice counts credits
+       from the second edge at which ``spn_rst_n`` is high; one at the first
+       is lost, and the spine sends none that early.
    * - register access
      - ``spn_reg_valid``, ``spn_reg_write``, ``spn_reg_addr[3:0]``,
        ``spn_reg_wdata[31:0]``, ``spn_reg_done``, ``spn_reg_rdata[31:0]``

@@ -2027,6 +2027,67 @@ module lamar_sf_tb;
     finish_run();
   endtask
 
+  // Core reset alone at each moment of a register access. An access that is
+  // not acknowledged when the register engine leaves reset is carried out
+  // again, so a write takes effect and a read returns a value from after the
+  // reset. An access acknowledged before rst_n asserts is not repeated.
+  task automatic reset_core_access_window();
+    bit [31:0] value;
+    bit [31:0] written;
+    bit [31:0] scratch;
+    realtime asserted;
+    realtime engine_out;
+    realtime acked;
+    int id;
+    int kind;
+    int late = 0;
+    stop_traffic();
+    wait_quiet();
+    for (int offset = 0; offset < 48; offset++) begin
+      kind = offset % 3;
+      written = 32'hC0DE_0000 | 32'(offset);
+      send_probe(miss_line(offset % 8), 1'b0, id);
+      wait_quiet();
+      fork
+        begin
+          if (kind == 0) reg_access(1'b1, 8'h02, written, value, 2000);
+          else if (kind == 1) reg_access(1'b0, 8'h03, 32'h0, value, 2000);
+          else reg_access(1'b0, 8'h01, 32'h0, value, 2000);
+        end
+        begin
+          @(posedge reg_req);
+          #(offset * 1.0 + 0.3);
+          asserted = $realtime;
+          rst_n = 1'b0;
+          wait_cycles(2 + offset % 7);
+          rst_n = 1'b1;
+          // The register engine leaves reset at the third edge after rst_n
+          repeat (3) @(posedge clk);
+          engine_out = $realtime;
+        end
+      join
+
+      // reg_ack rose at the clk_reg edge before the falling edge that saw it
+      acked = reg_ack_time - 5.0;
+      if (acked > engine_out) late++;
+      wait_ready();
+      reg_read(8'h02, scratch);
+      if (kind == 0 && acked < asserted && scratch != 32'h0)
+        bench_error($sformatf("SCRATCH write acknowledged before rst_n was repeated after it (reads %08h)", scratch));
+      if (kind == 0 && acked > engine_out && scratch != written)
+        bench_error($sformatf("SCRATCH write with rst_n %0.1f ns into it, acknowledged after the engine left reset, reads %08h, not %08h",
+                              offset * 1.0 + 0.3, scratch, written));
+      if (kind == 1 && acked > engine_out && value != 32'h0)
+        bench_error($sformatf("PROBES_IN read with rst_n %0.1f ns into it, acknowledged after the engine left reset, returned %08h from before the reset",
+                              offset * 1.0 + 0.3, value));
+      if (kind == 2 && acked > engine_out && value[0])
+        bench_error($sformatf("STATUS read with rst_n %0.1f ns into it, acknowledged after the engine left reset, returned %08h from before the reset",
+                              offset * 1.0 + 0.3, value));
+    end
+    $display("%0d of 48 register accesses across rst_n were acknowledged after the engine left reset", late);
+    if (late < 8) bench_error("too few register accesses were acknowledged after the engine left reset");
+  endtask
+
   task automatic test_reset_reg();
     bit [31:0] held_patterns[3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5};
     bit [31:0] value;
@@ -2099,6 +2160,7 @@ module lamar_sf_tb;
       bench_error($sformatf("a register access was acknowledged at %0.1f ns while rst_n was asserted until %0.1f ns", reg_ack_time, released));
     wait_ready();
     reg_expect(8'h00, ID_VALUE, "ID after the core resets");
+    reset_core_access_window();
 
     // A SCRATCH write requested during a long core reset is carried out
     // after it, from the data held since the request

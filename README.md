@@ -164,6 +164,21 @@ sign-off command. Release 1.2 itself is open: neither candidate, `r9` or
 
 Weak points, found by runs and reasoning, that no check fails on:
 
+- A register access that meets a reset of `rst_n` alone (interface,
+  "Reset"). The engine carries out again an access that it finished before
+  the reset when the `clk_reg` side has not yet acknowledged it, and the
+  bench's `reset_reg` run checks this for a spine write and two spine reads
+  at 48 moments. Two cases follow from the handshake by reasoning and were
+  not run. The done level may already be crossing into `clk_reg` when the
+  reset asserts, so the acknowledge can come 20 to 30 ns after the
+  engine's first access. A slice register's second access takes about 15
+  cycles from the engine's release, so with `rst_n` held about 9 cycles or
+  more a slice read can be acknowledged after the third edge that follows
+  the release with its value from before the reset. And the second access
+  loads the core's read-hold register while the done level is high, which
+  the `clk_reg` capture assumes never happens, so the capture of a read can
+  meet a changing word.
+
 - The top's ECO rounds do not converge steadily. Up to `r9` each round
   routed every net again, and the hold of scan and cluster inputs that
   reach the slices over long wires from BUFx2 input buffers moved by more
