@@ -1038,4 +1038,13 @@ RTL freeze
 The RTL is frozen from commit 5c6de25 on, which added the early compares of
 review finding L1 after the first layout runs of the slice (``s5`` and
 ``s6``). From here on an RTL change needs a reason on record: a report of a
-run, a row of the design review or a failing test.
+run, a row of the design review or a failing test. The changes since, each
+with its reason:
+
+- 1e87c96: the socket ingress's registered ready no longer waits on the
+  slice hash (run ``t5``, -92.9 ps at SS; review finding L4).
+- 71f768a: each slice half keeps its own S3 set (review finding L5).
+- 5c073d7: the register engine carries out again an access that it
+  finished before a reset of ``rst_n`` alone and that is not yet
+  acknowledged (the bench's ``test=reset_reg`` run failed with 19 errors
+  without it).

@@ -143,7 +143,8 @@ platform's typical-only SRAM view and is an estimate.
 Closed, each shown by the run named: the specification and interface, the
 Murphi models, the RTL of both levels at full size (frozen from commit
 5c6de25, see the plan's section "RTL freeze", with the changes that layout
-runs asked for since, review findings L4 and L5), the testbench with
+runs asked for since, review findings L4 and L5, and the register engine's
+change for the bench's `reset_reg` run), the testbench with
 its reference model (coverage and the mutants pass in both sign-off runs),
 the constraints for both modes, the flow of both levels from RTL to GDS
 with scan, clock trees, routing, ECO stages and threshold-voltage stages,
@@ -170,14 +171,15 @@ Weak points, found by runs and reasoning, that no check fails on:
   bench's `reset_reg` run checks this for a spine write and two spine reads
   at 48 moments. Two cases follow from the handshake by reasoning and were
   not run. The done level may already be crossing into `clk_reg` when the
-  reset asserts, so the acknowledge can come 20 to 30 ns after the
-  engine's first access. A slice register's second access takes about 15
-  cycles from the engine's release, so with `rst_n` held about 9 cycles or
-  more a slice read can be acknowledged after the third edge that follows
-  the release with its value from before the reset. And the second access
-  loads the core's read-hold register while the done level is high, which
-  the `clk_reg` capture assumes never happens, so the capture of a read can
-  meet a changing word.
+  reset asserts, and the acknowledge then follows two to three `clk_reg`
+  edges (20 to 30 ns) after the engine's first access, whatever the reset
+  does. A slice register's second access crosses the row stations both
+  ways and the slice's own later reset release, so it can end after that
+  acknowledge, and a slice read acknowledged after the third edge that
+  follows the release can carry its value from before the reset. And the
+  second access loads the core's read-hold register while the done level
+  is high, which the `clk_reg` capture assumes never happens, so the
+  capture of a read can meet a changing word.
 
 - The top's ECO rounds do not converge steadily. Up to `r9` each round
   routed every net again, and the hold of scan and cluster inputs that
