@@ -105,3 +105,29 @@ with the run that used it. The slice's ECO is unchanged.
 Not settled here: how the time compares with a whole re-lay at the top,
 and whether a pin without an access point (DRT-1231) stops a route on kept
 wires there. The fallback after such a stop has not been exercised.
+
+Run e3: which parasitics the repair reads
+-----------------------------------------
+
+In ``r10`` the ECO's later rounds reported "No setup violations found"
+from ``repair_timing`` while the extraction gave -8.6 ps at SS. One
+possible cause was that the repair estimates every net from placement
+again after ``estimate_parasitics -placement``, over the SPEF read after
+it. Run ``e3`` (17:20 UTC on 2026-12-24, 4 threads) tried this on the
+flow's small example design, routed by the flow and extracted in a session
+of its own, with its clock tightened to 240 ps so that paths fail. Three
+sessions each loaded the routed database and started ``repair_timing
+-setup -verbose``:
+
+.. code-block:: text
+
+   SPEF alone:                        WNS -312.136 ps, 46 violating endpoints at iteration 0
+   placement estimate alone:          WNS -316.895 ps, 47 violating endpoints
+   placement estimate, then the SPEF: WNS -312.136 ps, 46 violating endpoints
+
+The repair starts from the extraction when the SPEF is read after the
+placement estimate, as the ECO reads it. So this is not the cause; the
+cause of ``r10``'s blind rounds is still not known. All three sessions
+then stopped with a segmentation fault after that first line of the
+table, as the fresh session on ``r10``'s top had; the crash's cause was
+not looked into. The scripts were scratch files outside the repository.

@@ -623,14 +623,14 @@ after detailed routing the figures are on extracted parasitics.
      - 0 markers (slice)
      - slice: SIGNOFF FAIL on ``record`` alone (figures of release 1.1), then SIGNOFF PASS with ``--record``; 1,986 chain cells a slice (2,617 in ``r8``); slice insertion 199.7 ps mean at SS (230.4); flat timing on the second round: slices' latest registers 117.1 to 120.2 ps after the spine's mean at SS and 87.7 to 90.2 ps at FF, boundary setup 101.5 ps, hold 16.5 ps
      - `r9 <r9.rst>`_
-   * - ``e1``, ``e2``
+   * - ``e1``, ``e2``, ``e3``
      - the router on kept wires: the flow's small example design, and ``r10``'s routed slice with 40 scratch buffers, 4 threads
      - detailed route
      - 
      - 
      - 
      - 0 markers
-     - the router takes kept wires as routed (``s12`` had seen 1.4 million markers): 32,240 of 32,292 slice nets unchanged, 1,061 s; the top's ECO now routes only the nets that a round touched
+     - the router takes kept wires as routed (``s12`` had seen 1.4 million markers): 32,240 of 32,292 slice nets unchanged, 1,061 s; the top's ECO now routes only the nets that a round touched; ``e3``: the repair starts from the SPEF read after a placement estimate (-312.136 ps against -316.895 ps from placement), so that is not why ``r10``'s later rounds saw no setup miss
      - `e1 <e1.rst>`_
    * - ``r10``
      - both levels, 988d42f fast-forwarded to 13930ee, 0a0e3b0 and c565ae6 while running, ``make signoff`` from a clean clone, 8 threads

@@ -190,8 +190,8 @@ Weak points, found by runs and reasoning, that no check fails on:
   the untouched wires. But the repair of the second and later rounds does
   not see a setup miss that the extraction shows (-8.6 ps in `r10`), while
   a fresh session's repair on the same files finds it (8 endpoints). The
-  stage's session therefore hides it, for a cause that was not
-  confirmed. The vt stage's setup swaps are meant to take it; they have
+  stage's session therefore hides it, for a cause that is not known
+  (run `e3` ruled out the placement estimate made ahead of the SPEF). The vt stage's setup swaps are meant to take it; they have
   not yet been run on the top.
 - The slices' latest registers land 157.0 ps after the spine's mean at FF
   in the southern row, 7.0 ps past the budgets' 150 ps window; the top's
