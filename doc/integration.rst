@@ -85,9 +85,9 @@ instead of a bit order, and the position of each bit has to be read from
 the top's database.
 
 The tables below are written by ``make pin-table`` (``scripts/pin_table.py``)
-from the final databases of both levels. This copy was read from the routed
-slice of run s8 and the routed top of run t5. The pins are placed at the
-floorplan stage on the fixed outline and have not moved since. The script
+from the final databases of both levels. This copy was read from the final
+databases of run r11. The pins are placed at the floorplan stage on the
+fixed outline. The script
 fails, and leaves the tables as they were, when a database is missing or
 unreadable, when a pin has no shape or lies off the die edge, when a bus has
 a missing bit, and when a port of the slice is missing from the top's view
@@ -477,11 +477,16 @@ tape-out.
 What has not been checked
 -------------------------
 
-Both levels are signed off in release run r8 (``SIGNOFF PASS`` from the
-sign-off command at each level, runs/r8.rst), the views of that run read
-back within their bounds, and flat timing across both levels is met at SS
-and FF in both modes. The README and the pending list give every open
-item with its figure, and these are the ones that matter to integration:
+Both levels of the current design are signed off in run r11 (``SIGNOFF
+PASS`` from the sign-off command at each level, runs/r11.rst), the views
+of that run read back within their bounds, and flat timing across both
+levels is met at SS and FF in both modes. Run r11 is not a release run:
+its steps were not one ``make signoff``, and the top's recorded figures
+come from that run itself. The last release run is r8 (release 1.1,
+commit d58708b), which predates the clock structure and the register
+engine's change described here. The README and the pending list give
+every open item with its figure, and these are the ones that matter to
+integration:
 
 - The SRAM model is typical only. Every timing figure that passes through
   an SRAM is an estimate, at every corner, and so is the SRAMs' power.
@@ -489,18 +494,17 @@ item with its figure, and these are the ones that matter to integration:
 - The slice's Liberty carries derated setup and hold values (see above),
   but its clock-to-output tables are the slowest path without derate and
   stand for both checks; for hold at a receiver of a slice output it is
-  optimistic by up to 22.9 ps at SS against the extracted netlist. In r8
-  every such path across a slice boundary has 91.7 ps of hold or more at
+  optimistic by up to 22.9 ps at SS against the extracted netlist. In r11
+  every such path across a slice boundary has 48.4 ps of hold or more at
   FF in flat timing.
-- The slice's hold at FF (+0.2 ps, into an SRAM's write data) rests on the
-  SRAM's typical-only view and has no margin for it.
+- The thinnest margins are hold at FF: +3.9 ps in the slice (an input
+  into a probe-queue flop) and +5.0 ps at the top.
 
 Figures and their runs
 ----------------------
 
-Every figure below is from release run r8 (``make signoff`` on a clean
-clone of 922f891, release commit d58708b, runs/r8.rst) unless another run
-is named.
+Every figure below is from run r11 (runs/r11.rst; the inputs of commit
+11ce836) unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -509,69 +513,71 @@ is named.
      - Value
      - Run
    * - slice setup at SS
-     - +3.3 ps; sign-off's slack check passes at every corner
-     - r8
+     - +45.8 ps; sign-off's slack check passes at every corner
+     - r11
    * - slice hold
-     - +18.7 ps at SS, +0.2 ps at FF
-     - r8
+     - +23.4 ps at SS, +3.9 ps at FF
+     - r11
    * - slice markers, shorts, DRC
      - 0 router markers; routing, lvs and drc pass
-     - r8
+     - r11
    * - slice slew
-     - no pin over 320 ps at any corner (worst 299.8 ps at SS)
-     - r8
+     - no pin over 320 ps at any corner (worst 299.9 ps at SS)
+     - r11
    * - slice hold chains
-     - 2,617 SLVT ``BUFx2`` cells at 130 inputs
-     - r8
+     - 1,986 SLVT ``BUFx2`` cells at 130 inputs
+     - r11
    * - slice clock insertion at its registers
-     - mean 230.4 ps (214.8 to 249.8) at SS, mean 156.4 ps (141.7 to
-       170.0) at FF, against the plan's 150 ps
-     - r8
+     - mean 202.4 ps (180.4 to 223.4) at SS, mean 143.3 ps (132.1 to
+       155.5) at FF, against the plan's 150 ps
+     - r11
    * - slice clock slew
-     - 57.6 ps at TT in sign-off (limit 60 ps), 68.5 ps at SS in the
-       flow's report
-     - r8
+     - 56.1 ps at TT in sign-off (limit 60 ps)
+     - r11
    * - top setup at SS
-     - +9.9 ps in sign-off, +9.3 ps in the final stage; sign-off's slack
+     - +12.4 ps in sign-off, +13.0 ps in the final stage; sign-off's slack
        check passes at every corner
-     - r8
+     - r11
    * - top hold
-     - +21.8 ps at SS, +7.7 ps at FF
-     - r8
+     - +32.5 ps at SS, +5.0 ps at FF
+     - r11
    * - top markers and slew
-     - 0 markers; no pin over the slew limit (worst 297.6 ps at SS)
-     - r8
+     - 0 markers; no pin over the slew limit (worst 252.0 ps at SS)
+     - r11
    * - socket port registers, clock insertion
-     - mean 301.2 ps (292.8 to 304.3) at SS, mean 226.9 ps (220.6 to
-       230.7) at FF; 35.5 and 20.7 ps before the spine's mean, within the
-       window of the clocks check (port skew 44.0 ps against 55.6 ps)
-     - r8
+     - mean 336.4 ps (331.1 to 342.4) at SS, mean 247.1 ps (242.4 to
+       252.3) at FF; 29.9 and 20.4 ps before the spine's mean, within the
+       window of the clocks check (port skew 37.1 ps against 55.6 ps)
+     - r11
    * - spine registers, clock insertion
-     - mean 336.7 ps (292.8 to 353.3) at SS, mean 247.6 ps at FF
-     - r8
+     - mean 366.3 ps (329.2 to 418.8) at SS, mean 267.5 ps (242.4 to
+       321.5) at FF
+     - r11
    * - slice registers after the spine's, by the latest register
-     - 187.4 to 214.5 ps at SS, 97.7 to 157.0 ps at FF; the southern row
-       is 7.0 ps past the budgets' 150 ps at FF, which the top's hold
-       repair takes (plan, "Budgets")
-     - r8
+     - latest register 121.7 to 131.9 ps at SS, 88.2 to 97.0 ps at FF;
+       the slices' means 100.6 to 110.8 ps at SS and 75.9 to 84.7 ps at FF
+       after the spine's, inside the budgets' window of 60 to 150 ps at SS
+       and at most 110 ps at FF (plan, "Budgets set again from flat
+       timing"); the 55 ps landing target is missed
+     - r11 (flat timing)
    * - paths across the slice boundary
      - flat, all eight places, extracted parasitics of both levels: met at
-       SS and FF in both modes; closest setup 48.7 ps at SS (``u_slice6``
-       to ``scan_out[54]`` in functional mode), closest hold 10.2 ps at FF
-       (``clu6_upd_data[40]`` into ``u_slice6``)
-     - r8 (flat timing)
+       SS and FF in both modes; closest setup 115.3 ps at SS
+       (``clu7_upd_valid`` into ``u_slice7``), closest hold 21.1 ps at FF
+       (``scan_in[18]`` into ``u_slice1``)
+     - r11 (flat timing)
    * - static drop
-     - slice 0.355% on VDD and 0.332% on VSS against 1%; top 1.681% on VDD
+     - slice 0.353% on VDD and 0.329% on VSS against 1%; top 1.681% on VDD
        and 1.467% on VSS against 2%
-     - r8
+     - r11
    * - power with the workload's activity
-     - 235.0 mW for the block in the top's sign-off, each slice counted at the
-       28.16 mW of its own run (the four SRAMs' model 22.2 mW of it)
-     - r8
+     - 235.1 mW for the block in the top's sign-off, each slice counted at
+       the 28.15 mW of its own run
+     - r11
 
 The clock arrival at each slice's clock pin and at the slice's latest
 register (the pin's arrival plus the latest register in the slice's view),
-taken from the final stage's clock report of r8. The offset is from the
+taken from the final stage's clock report of r11. The offset is from the
 mean arrival at the spine's registers.
 
 .. list-table::
@@ -585,31 +591,35 @@ mean arrival at the spine's registers.
      - The same at FF
    * - 0, 1
      - 0
-     - 282.5, 282.4 ps
-     - 177.4, 177.3 ps
-     - 187.5, 187.4 ps
-     - 97.8, 97.7 ps
+     - 273.2, 273.1 ps
+     - 207.4, 207.3 ps
+     - 132.2, 132.1 ps
+     - 97.0, 96.9 ps
    * - 2, 3
      - 1
-     - 282.9, 282.8 ps
-     - 194.4, 194.3 ps
-     - 187.9, 187.8 ps
-     - 114.8, 114.7 ps
+     - 276.1, 275.7 ps
+     - 209.8, 209.4 ps
+     - 135.1, 134.6 ps
+     - 99.4, 99.0 ps
    * - 4, 5
      - 2
-     - 309.5, 309.3 ps
-     - 227.7, 227.5 ps
-     - 214.5, 214.3 ps
-     - 148.1, 147.9 ps
+     - 268.5, 268.5 ps
+     - 203.0, 203.0 ps
+     - 127.5, 127.4 ps
+     - 92.6, 92.6 ps
    * - 6, 7
      - 3
-     - 306.2, 306.1 ps
-     - 236.6, 236.6 ps
-     - 211.2, 211.2 ps
-     - 157.0, 157.0 ps
+     - 266.4, 266.2 ps
+     - 201.4, 201.2 ps
+     - 125.4, 125.2 ps
+     - 91.0, 90.8 ps
+
+The final stage's offsets come from the slice's view, flat timing's from
+the slice's own extracted registers, so the two differ by a few
+picoseconds.
 
 The worst slack of the functional paths that cross each slice's boundary,
-from the flat timing of r8 (extracted parasitics of both levels):
+from the flat timing of r11 (extracted parasitics of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -620,22 +630,22 @@ from the flat timing of r8 (extracted parasitics of both levels):
      - Hold into it at FF
      - Hold out of it at FF
    * - 0, 1
-     - +92.0, +91.9 ps
-     - +148.6, +149.5 ps
-     - +46.2, +52.5 ps
-     - +91.7, +113.1 ps
+     - +122.4, +122.0 ps
+     - +187.5, +188.4 ps
+     - +22.3, +21.1 ps
+     - +98.5, +112.2 ps
    * - 2, 3
-     - +92.8, +92.4 ps
-     - +148.2, +148.9 ps
-     - +25.5, +31.2 ps
-     - +100.0, +123.4 ps
+     - +125.4, +124.7 ps
+     - +184.7, +185.5 ps
+     - +21.9, +22.3 ps
+     - +48.4, +79.4 ps
    * - 4, 5
-     - +117.3, +116.8 ps
-     - +120.3, +121.3 ps
-     - +14.0, +14.4 ps
-     - +143.9, +148.6 ps
+     - +118.2, +117.7 ps
+     - +192.3, +193.0 ps
+     - +29.0, +23.2 ps
+     - +98.2, +97.2 ps
    * - 6, 7
-     - +114.2, +114.0 ps
-     - +48.7, +55.7 ps
-     - +10.2, +10.3 ps
-     - +150.1, +160.8 ps
+     - +115.9, +115.3 ps
+     - +161.2, +174.7 ps
+     - +31.2, +31.3 ps
+     - +119.6, +131.1 ps

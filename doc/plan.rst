@@ -808,7 +808,9 @@ mean, and the 55 ps target is missed. Flat timing on the top of run ``r9``
 after its second ECO round measured 117.1 to 120.2 ps at SS and 87.7 to
 90.2 ps at FF at the latest register, against 187.4 to 214.5 and 97.7 to
 157.0 ps in release run ``r8``, with the slices' means 95.5 to 98.6 ps and
-74.7 to 77.2 ps after the spine's. It would need the trunk and the
+74.7 to 77.2 ps after the spine's. On the signed-off top of run ``r11``
+they were 121.7 to 131.9 ps at SS and 88.2 to 97.0 ps at FF, with the
+means 100.6 to 110.8 and 75.9 to 84.7 ps after the spine's. It would need the trunk and the
 slice's tree together at about 425 ps at SS, which neither a faster trunk
 (M7, 36 ps) nor the slice's tree as it stands gives.
 

@@ -641,3 +641,12 @@ after detailed routing the figures are on extracted parasitics.
      - 0 markers (slice, top route and each ECO route)
      - slice: SIGNOFF PASS (28 checks, ``record`` included), figures equal to ``r9``; top ECO on kept wires: first try crashed the router (extraction in the session), then 26 to 28 minutes a round (``r9``: about 50), setup -8.5 and -8.6 ps at SS after rounds 1 and 2, which the later rounds' repair did not see
      - `r10 <r10.rst>`_
+   * - ``r11``
+     - both levels, c251d96 fast-forwarded to 5c073d7 (register engine) before the top started, top again from its vt stage at 11ce836, 8 threads
+     - both levels signed off (top with ``--record``); not a release run
+     - +45.8 slice, +12.4 top (sign-off)
+     - 0.0
+     - +3.9 slice, +5.0 top (FF)
+     - 0 markers (slice, top route and ECO)
+     - slice: SIGNOFF PASS (28 checks, ``record`` included), figures a little off ``r9``'s from the route on (same inputs, new machine); top: ECO met all in one round (60 instances, 117 nets on kept wires), first sign-off failed ``clocks`` on port skew (65.1 ps, gate synchronisers of slices 6 and 7), 11ce836's clock-lead swaps gave 37.1 ps and SIGNOFF PASS (28 checks); flat timing met at SS and FF in both modes, landing 121.7 to 131.9 ps at SS
+     - `r11 <r11.rst>`_

@@ -10,7 +10,7 @@ built in ASAP7 for 900 MHz.
 
 <img src="doc/images/lamar_sf_routed.png" width="300" alt="Routed top: eight slices in two columns with the spine between them">
 
-The routed top of release run `r8` (399 x 485 um): eight slices beside the
+The routed top of run `r11` (399 x 485 um): eight slices beside the
 spine, the west column as drawn and the east column mirrored, with the
 spine's routing on M2 to M7 and the supply mesh hidden.
 
@@ -45,93 +45,87 @@ off both levels but failed the views' read-back):
   the reason earlier flat timing had a margin the plan could not explain
   (run `t13`, [runs/t13.rst](runs/t13.rst)).
 
-## Release 1.2 (not signed off yet)
+## Main after release 1.1: run `r11` (not a release)
 
-Release 1.1 stays the signed-off release. Main from commit c98da51 carries
-the clock structure of release 1.2 (plan, section "Clocks"): the slice's
-clock pin at the strip's height with no port buffer, an H trunk at the top
-that reaches all eight slice pins at one time without delay stages, the
-spine brought as late as the socket port registers allow, and slice
-budgets of 60 to 150 ps at SS and 110 ps at FF in place of 150 to 250 and
-150 ps. A reviewer with no part in the change worked it through before its
-first route (design review, rows C1 to C6), and two of the faults found
-were fixed before the candidate run.
+Release 1.1 stays the signed-off release, since no single `make signoff`
+has run on a later commit. Main carries three changes since then:
 
-The candidate run `r9` (`make signoff` on a clean clone of c98da51,
-[runs/r9.rst](runs/r9.rst)) is not a release: its slice sign-off failed
-only the `record` check, because the figures recorded from release 1.1
-no longer hold for the new design, and they have to be recorded from a
-build before a release run.
-The slice's figures have been recorded from `r9`'s databases with
-`signoff run --record` (SIGNOFF PASS, 27 checks). The top's ECO was left
-at -4.4 ps of setup at SS and two slew pins after two rounds, and the run
-was stopped in the third round at the end of the working session, so the
-top has no sign-off and no recorded figures. Flat timing was run by hand
-on the second round's database.
+- the clock structure of release 1.2 from c98da51 (plan, section
+  "Clocks"): the slice's clock pin at the strip's height with no port
+  buffer, an H trunk that reaches all eight slice pins at one time, the
+  spine brought as late as the socket port registers allow, and slice
+  budgets of 60 to 150 ps at SS and 110 ps at FF; a reviewer with no
+  part in the change worked it through before its first route (design
+  review, rows C1 to C6);
+- a top ECO that routes again only the nets that a round touched and
+  keeps every other wire (13930ee, 0a0e3b0; runs `e1` to `e3`), and a
+  top vt stage with setup swaps (c565ae6) and slower clock buffers for
+  registers clocked more than 40 ps before the mean (11ce836);
+- the register engine's change of 5c073d7: an access that it finished
+  before a reset of `rst_n` alone and that is not yet acknowledged is
+  carried out again (interface, "Reset"); the bench's `reset_reg` run
+  failed with 19 errors without it.
 
-| Figure | Release 1.1 (`r8`) | Candidate (`r9`) |
+Run `r11` ([runs/r11.rst](runs/r11.rst)) laid out both levels with all
+three and signed off each: `SIGNOFF PASS lamar_sf_slice` (28 checks,
+`record` included) and `SIGNOFF PASS lamar_sf` (28 checks, levels among
+them). Flat timing is met at SS and FF in both modes in all eight
+placements, and every one of the project's own checks passes. It is not a
+release run: it began at c251d96 and was fast-forwarded before the top
+started, the steps after the slice's layout ran by hand so that the top's
+sign-off could record its figures (`--record`; its `record` check
+therefore compared nothing), and the top was built again from its vt
+stage after its first sign-off failed the port skew of the clocks check
+(65.1 ps against 55.6 ps; 37.1 ps after 11ce836). The inputs of every
+stage at the end are those of 11ce836. A release still needs one `make
+signoff` on a commit that carries `r11`'s figures; on this machine `r11`
+took 69 minutes for the slice, 50 for the top's layout and 36 for the
+top's sign-off. The candidates `r9` and `r10` (runs/r9.rst, runs/r10.rst)
+did not finish their tops.
+
+| Figure | Release 1.1 (`r8`) | Main (`r11`) |
 |---|---|---|
-| Slices after the spine's mean, latest register, SS | 187.4 to 214.5 ps (flat timing) | 117.1 to 120.2 ps (flat timing, second ECO round) |
-| The same at FF | 97.7 to 157.0 ps (flat timing) | 87.7 to 90.2 ps (flat timing, second ECO round) |
-| Closest boundary setup at SS, hold at FF (flat) | 48.7 ps, 10.2 ps | 101.5 ps, 16.5 ps |
-| Top setup at SS, hold at FF | +9.9 ps, +7.7 ps (sign-off) | -4.4 ps, +5.5 ps after the second ECO round (not finished) |
-| Top ECO rounds | 3 | 2 run, a third needed |
+| Slices' latest registers after the spine's mean, SS (flat timing) | 187.4 to 214.5 ps | 121.7 to 131.9 ps |
+| The same at FF | 97.7 to 157.0 ps | 88.2 to 97.0 ps |
+| Closest boundary setup at SS, hold at FF (flat) | 48.7 ps, 10.2 ps | 115.3 ps, 21.1 ps |
+| Top setup at SS, hold at FF (sign-off) | +9.9 ps, +7.7 ps | +12.4 ps, +5.0 ps |
+| Top ECO rounds | 3 | 1 |
 | Hold-chain cells a slice | 2,617 | 1,986 |
-| Slice cells (without taps and fill) | 32,476 | 31,812 |
-| Slice clock insertion, mean at SS | 230.4 ps | 199.7 ps |
-| Slice setup at SS, hold at FF (sign-off) | +3.3 ps, +0.2 ps | +31.5 ps, +3.3 ps |
-| Slice power with the workload | 28.16 mW | 28.15 mW |
+| Slice cells (without taps and fill) | 32,476 | 31,697 |
+| Slice clock insertion, mean at SS | 230.4 ps | 202.4 ps |
+| Slice setup at SS, hold at FF (sign-off) | +3.3 ps, +0.2 ps | +45.8 ps, +3.9 ps |
+| Socket port registers, mean insertion at SS; port skew | 301.2 ps; 44.0 ps | 336.4 ps; 37.1 ps |
+| SLVT share, all levels | 18.5% | 17.2% |
+| Power with the workload (top, each slice at its own run's figure) | 235.0 mW | 235.1 mW |
+
 The landing target of 55 ps and the chain target of at most 300 cells a
 slice are missed; signoff/pending gives each with its cause and attempts.
 
-The second candidate run, `r10` ([runs/r10.rst](runs/r10.rst)), is
-`make signoff` on a clean clone of 988d42f, fast-forwarded while it ran to
-the ECO changes below. Its slice repeated `r9`'s figures and gave
-`SIGNOFF PASS lamar_sf_slice` (28 checks, the `record` check included).
-Its top reached the ECO with the same figures as `r9`. The ECO's rounds
-now route only the nets that they touch and keep every other wire (runs
-`e1`, `e2`):
-
-- The first try crashed the router. The stage had extracted in its own
-  session, and the router does not take the re-ordered wires as routed.
-  Extraction now runs in a session of its own (`top_extract.tcl`).
-- With that fix, each round took 26 to 33 minutes, against about 50 in
-  `r9`, and every route ended with 0 markers. Round 3 cleared the last two
-  slew pins.
-- Setup stayed at -8.5 and -8.6 ps at SS after rounds 1 and 2. From round 2
-  on, `repair_timing` found no setup violation on the same extraction.
-  The top's vt stage now swaps the cells of such paths to SLVT, as the
-  slice's does, and the rounds end once only a setup miss of at most 20 ps
-  is left. Neither change had been run to the end when this was written.
-
-`r10`'s top had not reached its final stage when the session ended, so
-the top still has no recorded figures, and release 1.2 still needs a
-`make signoff` on a commit that carries them.
-
 ## Targets
 
-The figures below come from release run `r8` unless another run is named.
+The figures below come from run `r11`, which laid out the current main
+and signed off both levels (section above), unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +3.3 ps at SS; sign-off's slack check passes | `r8` |
-| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +9.9 ps at SS in sign-off (+9.3 ps in the final stage); sign-off's slack check passes | `r8` |
-| Hold at SS and FF | no violation | slice +0.2 ps at FF (into an SRAM's write data, on its typical-only view), top +7.7 ps at FF; sign-off's slack check passes at both levels | `r8` |
-| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO; routing, drc (258 rules, 0 markers) and lvs pass. Top: 0 markers after the route and each ECO round; routing, drc (258 rules, 0 markers) and lvs pass | `r8` |
-| Clock slew | 60 ps at TT | slice 57.6 ps, top 43.0 ps; the clocks check passes at both levels | `r8` |
-| Clock insertion at the socket port registers | at most 350 ps, within the port window | 301.2 ps mean, 304.3 ps max at SS; port skew 44.0 ps against 55.6 ps; the clocks check passes | `r8` |
-| Slew | 320 ps | no pin over at either level (worst 299.8 ps in the slice, 297.6 ps at the top, at SS); the electrical check passes at both | `r8` |
-| Static IR drop | 1% in the slice, 2% at the top | slice 0.355% on VDD and 0.332% on VSS; top 1.681% on VDD and 1.467% on VSS, each slice counted at the power of its own run | `r8` |
-| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +3.3 ps at SS, hold +0.2 ps at FF (inside the slices, as alone); closest boundary setup 48.7 ps at SS (`u_slice6` to `scan_out[54]`, functional mode), hold 10.2 ps at FF (`clu6_upd_data[40]` into `u_slice6`) | `r8` |
-| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `r8` steps |
-| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `r8` steps |
+| Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +45.8 ps at SS; sign-off's slack check passes | `r11` |
+| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +12.4 ps at SS in sign-off (+13.0 ps in the final stage); sign-off's slack check passes | `r11` |
+| Hold at SS and FF | no violation | slice +3.9 ps at FF (`spn_prb_data[19]` into a probe-queue flop), top +5.0 ps at FF; sign-off's slack check passes at both levels | `r11` |
+| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO; routing, drc (258 rules) and lvs pass. Top: 0 markers after the route and the ECO's one round; routing, drc (258 rules) and lvs pass | `r11` |
+| Clock slew | 60 ps at TT | slice 56.1 ps, top 44.1 ps; the clocks check passes at both levels | `r11` |
+| Clock insertion at the socket port registers | at most 350 ps, within the port window | 336.4 ps mean, 342.4 ps max at SS; port skew 37.1 ps against 55.6 ps; the clocks check passes | `r11` |
+| Slew | 320 ps | no pin over at either level (worst 299.9 ps in the slice, 252.0 ps at the top, at SS); the electrical check passes at both | `r11` |
+| Static IR drop | 1% in the slice, 2% at the top | slice 0.353% on VDD and 0.329% on VSS; top 1.681% on VDD and 1.467% on VSS, each slice counted at the power of its own run | `r11` |
+| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +12.4 ps at SS, hold +5.0 ps at FF (both inside the top); closest boundary setup 115.3 ps at SS (`clu7_upd_valid` into `u_slice7`), hold 21.1 ps at FF (`scan_in[18]` into `u_slice1`) | `r11` |
+| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `r11` steps |
+| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `r11` steps |
 | Updates to one set | one per cycle | 100 per 100 cycles | `b2` |
 | Updates to different sets | one per cycle | 80 per 100 cycles, **not met** | `b2` |
-| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,885 um2 | `r8` |
-| Starting utilization, slice | 54% | 54.66% of the fixed core after placement | `r8` |
-| Channels between partitions | at most 10 um | 7.02 um | `r8` |
-| SLVT share | at most 35% of cells | slice 18.9%, top 13.7%, all levels 18.5% | `r8` |
-| Power with the workload's activity | (no limit) | slice 28.16 mW, top 235.0 mW with each slice at its own run's figure | `r8` |
+| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,885 um2 | `r8`, unchanged in `r11` |
+| Starting utilization, slice | 54% | 54.39% of the fixed core after placement | `r11` |
+| Channels between partitions | at most 10 um | 7.02 um | `r8`; the floorplan check passes in `r11` |
+| SLVT share | at most 35% of cells | slice 17.5%, top 14.0%, all levels 17.2% | `r11` |
+| Power with the workload's activity | (no limit) | slice 28.15 mW, top 235.1 mW with each slice at its own run's figure | `r11` |
 
 Updates to different sets settle at four in five cycles because each one
 needs five accesses of four single-port SRAMs. The plan (section
@@ -151,17 +145,19 @@ with scan, clock trees, routing, ECO stages and threshold-voltage stages,
 the hand-off views with their read-back, and one `make signoff` from a
 clean checkout in which every step passed (`r8`): both levels' sign-off
 whole, flat timing at both corners in both modes, and every project check
-listed under "Building and testing".
+listed under "Building and testing". For the current main, run `r11` gave
+the same verdicts at both levels, in steps that were not one `make
+signoff`.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and
 cause: the slice's clock insertion (230.4 ps at SS in `r5` to `r8`,
-199.7 ps in `r9`) against the plan's 150 ps, with its hold-chain cells
-against release 1.2's target of 300 a slice; the slices' landing against
-the spine's mean (117.1 to 120.2 ps at SS in `r9`) against release 1.2's
-target of 55 ps, which `make landing-check` checks outside `make signoff`;
-and the different-set update rate (80 per 100). None is judged by the
-sign-off command. Release 1.2 itself is open: neither candidate, `r9` or
-`r10`, finished its top (section "Release 1.2").
+202.4 ps in `r11`) against the plan's 150 ps, with its 1,986 hold-chain
+cells against release 1.2's target of 300 a slice; the slices' landing
+against the spine's mean (121.7 to 131.9 ps at SS in `r11`) against
+release 1.2's target of 55 ps, which `make landing-check` checks outside
+`make signoff`; and the different-set update rate (80 per 100). None is
+judged by the sign-off command. A release of the current main is open: it
+needs one `make signoff` on a commit that carries `r11`'s figures.
 
 Weak points, found by runs and reasoning, that no check fails on:
 
@@ -181,39 +177,42 @@ Weak points, found by runs and reasoning, that no check fails on:
   is high, which the `clk_reg` capture assumes never happens, so the
   capture of a read can meet a changing word.
 
-- The top's ECO rounds do not converge steadily. Up to `r9` each round
-  routed every net again, and the hold of scan and cluster inputs that
-  reach the slices over long wires from BUFx2 input buffers moved by more
-  than the round's 10 ps margin. `r8` went from -7.3 ps at FF after round 1
-  to -29.3 ps at SS after round 2 and was met after round 3, and `t12`
-  needed all four rounds that the script allows. From `r10` the rounds keep
-  the untouched wires. But the repair of the second and later rounds does
-  not see a setup miss that the extraction shows (-8.6 ps in `r10`), while
-  a fresh session's repair on the same files finds it (8 endpoints). The
-  stage's session therefore hides it, for a cause that is not known
-  (run `e3` ruled out the placement estimate made ahead of the SPEF). The vt stage's setup swaps are meant to take it; they have
-  not yet been run on the top.
-- The slices' latest registers land 157.0 ps after the spine's mean at FF
-  in the southern row, 7.0 ps past the budgets' 150 ps window; the top's
-  hold repair takes the rest on the derated views (plan, "Budgets").
+- The top's ECO rounds have not converged steadily. Up to `r9` each
+  round routed every net again, and `r8` needed three rounds, `t12` all
+  four. From `r10` the rounds keep the untouched wires, and `r11` met
+  every limit in one round. But in `r10` the repair of the second and
+  later rounds did not see a setup miss that the extraction showed
+  (-8.6 ps), while a fresh session's repair on the same files found it
+  (8 endpoints), for a cause that is not known (run `e3` ruled out the
+  placement estimate made ahead of the SPEF). The vt stage's setup swaps
+  are meant to take such a miss; in `r11` there was none for them.
+- The top's clock tree as extracted differs from its estimate at the tree
+  stage. In `r11` the cluster gate synchronisers came 35 ps earlier than
+  estimated and were mended by flavour swaps in the vt stage, and one band
+  driver's net takes 68 ps to its leaves, so about 350 spine registers are
+  clocked 35 to 52 ps after the mean (366.3 ps at SS); no check limits
+  this, and it was not mended.
+- The slice's layout does not repeat on every machine. `r9` and `r10`
+  gave equal figures, but `r11`, with the same inputs and thread count,
+  parted from them at the detailed route (setup before the ECO 18.1 ps
+  against 19.0 ps). The figures stayed within the record check's 2%.
 - The views' clock-to-output tables hold the slowest path without derate
   for both checks, so for hold at a receiver of a slice output the model
   is optimistic by up to 22.9 ps at SS (read-back, for the record); flat
-  timing covers those paths (boundary hold out of the slices 92 ps or
-  more).
-- Thin margins: the slice's hold at FF (+0.2 ps, into an SRAM's write data
-  on its typical-only view) and flat setup at SS (+3.3 ps, inside the
-  slice).
+  timing covers those paths (boundary hold out of the slices 48.4 ps or
+  more at FF in `r11`).
+- Thin margins: hold at FF, +3.9 ps in the slice (an input into a
+  probe-queue flop) and +5.0 ps at the top, in sign-off.
 
 ## The slice
 
 <img src="doc/images/lamar_sf_slice_routed.png" width="420" alt="Routed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
 
-The routed slice on its fixed outline (run `r8`, 170 x 114 um): SRAMs on
+The routed slice on its fixed outline (run `r11`, 170 x 114 um): SRAMs on
 the south edge, each half of the datapath in the channel of its SRAM pair,
 and the strip above them, where every east-west wire crosses. The pictures
 are drawn by `flow/scripts/layout_image.tcl` (`make pictures` on a build
-folder), these two from the final databases of `r8`.
+folder), these two from the final databases of `r11`.
 
 ## Layout of the repository
 
@@ -248,8 +247,9 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on each level, the
 project's own checks (floorplan and scan targets, scan shift through every
 chain of the slice, the four-state reset simulation), and each of those own
-checks once on a bad input, where it must fail. It took 552 s (9 minutes) on a clean clone of commit 59cd6d6 on this
-machine with an empty HOME, beside a sign-off run of `r8`'s top.
+checks once on a bad input, where it must fail. It took 630 s (10.5
+minutes) on a clean clone of commit 5c073d7 with an empty HOME, beside the
+slice's layout of `r11`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 at 8 threads), builds the hand-off views (`make views`), runs `signoff
@@ -283,4 +283,5 @@ not its top (top sign-off setup +3.4 ps at SS against +9.9 ps, one ECO
 round against three). With the members in the order of their names, two
 builds in clones at different paths gave equal databases through the
 clock tree stage (`d2`); the stages after it have not yet been built twice
-since the fix. No step is known not to repeat.
+since the fix. On one machine no step is known not to repeat; across
+machines the slice's detailed route did not (`r11`, see the weak points).
