@@ -650,3 +650,12 @@ after detailed routing the figures are on extracted parasitics.
      - 0 markers (slice, top route and ECO)
      - slice: SIGNOFF PASS (28 checks, ``record`` included), figures a little off ``r9``'s from the route on (same inputs, new machine); top: ECO met all in one round (60 instances, 117 nets on kept wires), first sign-off failed ``clocks`` on port skew (65.1 ps, gate synchronisers of slices 6 and 7), 11ce836's clock-lead swaps gave 37.1 ps and SIGNOFF PASS (28 checks); flat timing met at SS and FF in both modes, landing 121.7 to 131.9 ps at SS
      - `r11 <r11.rst>`_
+   * - ``d3``
+     - top, 0a77381 (flow inputs of 11ce836) on ``r11``'s slice, 8 threads
+     - GDS
+     - +13.0 top (final stage)
+     - 0.0
+     - +5.0 top (FF)
+     - 0 markers
+     - every top database from the floorplan to the final one equal to ``r11``'s by SHA-1, the SPEF equal but for its date, the GDS equal by layout comparison: the top's stages after the clock tree repeat on one machine
+     - `r11 <r11.rst>`_

@@ -181,3 +181,19 @@ all levels 17.2%. The netlist bench passed ``workload``, ``reset_core``
 and ``reset_reg`` on the final netlists (first build; the second build's
 netlists changed only clock buffer flavours, and the bench found its
 inputs unchanged and reused its build).
+
+Run d3: the top built twice
+---------------------------
+
+Run ``d3`` built the top once more in a clean clone of commit 0a77381
+(whose flow inputs equal 11ce836's), on a copy of ``r11``'s slice folder,
+with ``make top-gds THREADS=8
+SLICE_ABSTRACT=build/lamar_sf_slice/abstract_final`` (20:39 to 21:26
+UTC, beside CI). Every database from the floorplan to ``final.odb``
+(``2_floorplan`` to ``9_route``, ``9_eco``, ``9_vt``, ``final``) has the
+same SHA-1 as ``r11``'s; ``final.spef`` differs only in its ``*DATE``
+line, and KLayout's layout comparison finds the two GDS files equal. So
+on this machine the top's stages after the clock tree repeat too, which
+issue 20's runs had not yet shown, and a release run at that commit on
+this machine should reproduce ``r11``'s top. The slice was not built
+twice here.

@@ -282,6 +282,8 @@ That is why the run of 1e7ab37 above repeated `r8`'s slice exactly but
 not its top (top sign-off setup +3.4 ps at SS against +9.9 ps, one ECO
 round against three). With the members in the order of their names, two
 builds in clones at different paths gave equal databases through the
-clock tree stage (`d2`); the stages after it have not yet been built twice
-since the fix. On one machine no step is known not to repeat; across
-machines the slice's detailed route did not (`r11`, see the weak points).
+clock tree stage (`d2`), and a second build of `r11`'s top on the same
+slice gave equal databases through the final stage and an equal GDS (run
+`d3`, [runs/r11.rst](runs/r11.rst)). On one machine no step is known not
+to repeat; across machines the slice's detailed route did not (`r11`, see
+the weak points).
