@@ -223,6 +223,8 @@ module lamar_sf (
         .clk_reg         (clk_reg),
         .rst_reg_n       (rst_reg_n),
         .clk             (clk),
+        .rst_n           (rst_n),
+        .core_rst_n      (core_rst_n),
         .test_mode       (test_mode),
         .reg_req         (reg_req),
         .reg_write       (reg_write),

@@ -1,9 +1,9 @@
 // Register engine: serves the spine registers in one cycle and forwards
 // addresses 0x80 to 0xFF to the addressed slice, then waits for its done.
 // It starts an access whenever the synchronised request is high and not yet
-// finished, and once more after a reset of rst_n while the request is still
-// high, so an access not yet acknowledged when the engine leaves reset is
-// carried out again.
+// finished. The register port clears the finished level while rst_n holds
+// the engine, so an access not yet acknowledged when the engine leaves reset
+// is carried out again.
 module lamar_spine_reg_engine (
     input  wire         clk,
     input  wire         rst_n,
@@ -39,21 +39,8 @@ module lamar_spine_reg_engine (
     // The access words come from clk_reg registers, which hold still while
     // access_request is high, so they are read only under start. Nothing
     // starts while rst_n holds the engine, so an access waits out the reset.
-    // access_finished belongs to the register-domain reset and survives
-    // rst_n; redo lets the first start after rst_n pass it, so an access
-    // finished before the reset but not yet acknowledged is made again. An
-    // acknowledged access has dropped access_request by then, which clears
-    // redo without a start.
-    reg        redo;
-    wire start       = rst_n && access_request && (!access_finished || redo) && !waiting;
+    wire start       = rst_n && access_request && !access_finished && !waiting;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            redo <= 1'b1;
-        end else if (start || !access_request) begin
-            redo <= 1'b0;
-        end
-    end
     wire slice_space = access_addr[7];
     wire slice_done  = waiting && (slice_reg_done != 8'd0);
 

@@ -2030,7 +2030,8 @@ module lamar_sf_tb;
   // Core reset alone at each moment of a register access. An access that is
   // not acknowledged when the register engine leaves reset is carried out
   // again, so a write takes effect and a read returns a value from after the
-  // reset. An access acknowledged before rst_n asserts is not repeated.
+  // reset. An access acknowledged before rst_n asserts is not repeated. The
+  // slice registers behind the row stations take the same rule.
   task automatic reset_core_access_window();
     bit [31:0] value;
     bit [31:0] written;
@@ -2038,25 +2039,31 @@ module lamar_sf_tb;
     realtime asserted;
     realtime engine_out;
     realtime acked;
+    realtime reset_delay;
     int id;
     int kind;
+    int slice;
     int late = 0;
     stop_traffic();
     wait_quiet();
-    for (int offset = 0; offset < 48; offset++) begin
-      kind = offset % 3;
+    for (int offset = 0; offset < 64; offset++) begin
+      kind = offset % 4;
+      slice = (offset / 4) % 8;
       written = 32'hC0DE_0000 | 32'(offset);
-      send_probe(miss_line(offset % 8), 1'b0, id);
+      reset_delay = kind == 3 ? 12.3 + (offset / 4) * 1.5 : offset * 1.0 + 0.3;
+      send_probe(miss_line(kind == 3 ? slice : offset % 8), 1'b0, id);
       wait_quiet();
       fork
         begin
           if (kind == 0) reg_access(1'b1, 8'h02, written, value, 2000);
           else if (kind == 1) reg_access(1'b0, 8'h03, 32'h0, value, 2000);
-          else reg_access(1'b0, 8'h01, 32'h0, value, 2000);
+          else if (kind == 2) reg_access(1'b0, 8'h01, 32'h0, value, 2000);
+          else reg_access(1'b0, 8'h84 | 8'(slice << 4), 32'h0, value, 2000);
         end
         begin
           @(posedge reg_req);
-          #(offset * 1.0 + 0.3);
+          // A slice read finishes later, so its resets come from 12.3 ns on
+          #(reset_delay);
           asserted = $realtime;
           rst_n = 1'b0;
           wait_cycles(2 + offset % 7);
@@ -2076,15 +2083,18 @@ module lamar_sf_tb;
         bench_error($sformatf("SCRATCH write acknowledged before rst_n was repeated after it (reads %08h)", scratch));
       if (kind == 0 && acked > engine_out && scratch != written)
         bench_error($sformatf("SCRATCH write with rst_n %0.1f ns into it, acknowledged after the engine left reset, reads %08h, not %08h",
-                              offset * 1.0 + 0.3, scratch, written));
+                              reset_delay, scratch, written));
       if (kind == 1 && acked > engine_out && value != 32'h0)
         bench_error($sformatf("PROBES_IN read with rst_n %0.1f ns into it, acknowledged after the engine left reset, returned %08h from before the reset",
-                              offset * 1.0 + 0.3, value));
+                              reset_delay, value));
       if (kind == 2 && acked > engine_out && value[0])
         bench_error($sformatf("STATUS read with rst_n %0.1f ns into it, acknowledged after the engine left reset, returned %08h from before the reset",
-                              offset * 1.0 + 0.3, value));
+                              reset_delay, value));
+      if (kind == 3 && acked > engine_out && value != 32'h0)
+        bench_error($sformatf("slice %0d PROBES_DONE read with rst_n %0.1f ns into it, acknowledged after the engine left reset, returned %08h from before the reset",
+                              slice, reset_delay, value));
     end
-    $display("%0d of 48 register accesses across rst_n were acknowledged after the engine left reset", late);
+    $display("%0d of 64 register accesses across rst_n were acknowledged after the engine left reset", late);
     if (late < 8) bench_error("too few register accesses were acknowledged after the engine left reset");
   endtask
 
