@@ -98,8 +98,9 @@ First review
        register read, and the read returns zero with no error.
      - moderate
      - The core-side handshake flops are reset by ``rst_reg_n`` through a
-       synchroniser, ``rst_n`` resets only the register engine, and an access
-       still requested afterwards is carried out again.
+       synchroniser. ``rst_n`` resets the register engine and clears the
+       done level and its ``clk_reg`` synchroniser, and an access still
+       requested afterwards is carried out again.
      - Bench ``reset_reg``: a read across ``rst_n`` returns the right value.
    * - 10
      - The platform's SRAM model ORs each write into the old word, so

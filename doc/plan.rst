@@ -415,9 +415,15 @@ seen ``clu_upd_ready`` high.
 
 ``rst_reg_n`` resets the register port in the ``clk_reg`` domain, and,
 through a synchroniser into ``clk``, the core-side half of its handshake.
-``rst_n`` alone resets only the register engine. The handshake then still
-holds the request, so an access not yet acknowledged when the engine leaves
-reset is carried out again.
+``rst_n`` alone resets the register engine and clears the handshake's done
+level, which the core side holds low while the engine is in reset. On the
+``clk_reg`` side a reset synchroniser of ``rst_n`` clears the done level's
+synchroniser at once and releases it two ``clk_reg`` edges after ``rst_n``,
+when the done level is already low, so no done from before the reset is
+acknowledged after the assertion. The request level is untouched, so an
+access not yet acknowledged when the engine leaves reset starts as a new
+one. Its done level rises with the read-hold word's load, and the
+``clk_reg`` side captures that word two edges later.
 
 Spine
 -----
@@ -1050,3 +1056,10 @@ with its reason:
   finished before a reset of ``rst_n`` alone and that is not yet
   acknowledged (the bench's ``test=reset_reg`` run failed with 19 errors
   without it).
+- 13e2253: a reset of ``rst_n`` alone clears the register port's done level
+  and its ``clk_reg`` synchroniser, in place of 5c073d7's flag in the
+  engine (section "Reset"). With the testbench that also reads a slice's
+  PROBES_DONE across ``rst_n``, ``test=reset_reg`` failed with 4 errors
+  without it, such as a slice 6 PROBES_DONE read with ``rst_n`` asserted
+  21.3 ns into it, acknowledged after the engine left reset, that returned
+  its value from before the reset.

@@ -61,10 +61,17 @@ has run on a later commit. Main carries three changes since then:
   keeps every other wire (13930ee, 0a0e3b0; runs `e1` to `e3`), and a
   top vt stage with setup swaps (c565ae6) and slower clock buffers for
   registers clocked more than 40 ps before the mean (11ce836);
-- the register engine's change of 5c073d7: an access that it finished
-  before a reset of `rst_n` alone and that is not yet acknowledged is
-  carried out again (interface, "Reset"); the bench's `reset_reg` run
-  failed with 19 errors without it.
+- the register port's handling of a reset of `rst_n` alone (interface,
+  "Reset"; plan, "Reset"): an access that is not yet acknowledged when the
+  engine leaves reset is carried out again, and only that new access is
+  acknowledged after the third edge (5c073d7, then 13e2253, which clears
+  the done level and its `clk_reg` synchroniser in place of 5c073d7's
+  flag); the bench's `reset_reg` run failed with 19 errors without the
+  first and with 4, on a slice register read, without the second.
+
+Commit 13e2253 changes the spine's RTL after `r11`, whose top does not
+contain it. Its layout is open until a run of the top at 13e2253 or later
+is recorded in runs/.
 
 Run `r11` ([runs/r11.rst](runs/r11.rst)) laid out both levels with all
 three and signed off each: `SIGNOFF PASS lamar_sf_slice` (28 checks,
@@ -161,21 +168,17 @@ needs one `make signoff` on a commit that carries `r11`'s figures.
 
 Weak points, found by runs and reasoning, that no check fails on:
 
-- A register access that meets a reset of `rst_n` alone (interface,
-  "Reset"). The engine carries out again an access that it finished before
-  the reset when the `clk_reg` side has not yet acknowledged it, and the
-  bench's `reset_reg` run checks this for a spine write and two spine reads
-  at 48 moments. Two cases follow from the handshake by reasoning and were
-  not run. The done level may already be crossing into `clk_reg` when the
-  reset asserts, and the acknowledge then follows two to three `clk_reg`
-  edges (20 to 30 ns) after the engine's first access, whatever the reset
-  does. A slice register's second access crosses the row stations both
-  ways and the slice's own later reset release, so it can end after that
-  acknowledge, and a slice read acknowledged after the third edge that
-  follows the release can carry its value from before the reset. And the
-  second access loads the core's read-hold register while the done level
-  is high, which the `clk_reg` capture assumes never happens, so the
-  capture of a read can meet a changing word.
+- A register access acknowledged just before a very short reset of
+  `rst_n` alone can be carried out a second time, against the interface's
+  "Reset", found by reasoning and not run. The core side clears the done
+  level while the engine is in reset, so once the engine leaves reset it
+  starts any access whose request level still reads high in `clk`. The
+  request level falls at the `clk_reg` edge of the acknowledge and reaches
+  the engine two or, if its synchroniser's first flop resolves late, three
+  `clk` edges later; the engine starts at the third edge after the release.
+  Only a pulse of `rst_n` that asserts and releases within the one `clk`
+  period after the acknowledge, with that late resolution, lets the engine
+  see the old request. The bench holds `rst_n` for 2 to 8 cycles.
 
 - The top's ECO rounds have not converged steadily. Up to `r9` each
   round routed every net again, and `r8` needed three rounds, `t12` all
