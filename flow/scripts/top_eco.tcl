@@ -156,6 +156,92 @@ proc split_wire_slew_nets {threshold_ps group} {
     return $made
 }
 
+# Slew by sizing alone
+# In run t16 (13e2253) 22 pins were over the slew limit after the route,
+# most at the end of single AO21x1 wires of about 85 um in the spine's
+# column, and repair_design put 44 buffers into that column: the route
+# then stuck at 354 to 386 markers there. A stronger drive on the same
+# wire needs no new net, so each driver of a net with a load over
+# threshold_ps on the extraction first takes the next drive of its own
+# function and flavour, up to three steps; repair_design then takes what
+# is left.
+proc drive_of {name} {
+    if {![regexp {^(.*x)(p?)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> stem point digits fast suffix]} {
+        return {}
+    }
+    set drive [expr {$point eq "p" ? double("0.$digits") : double($digits)}]
+    return [list "$stem|$suffix" $drive]
+}
+proc size_slew_drivers {threshold_ps} {
+    set families {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            # The platform's dont-use list bars these drives
+            if {[string match "*x1p*" $name] || [string match "*xp*" $name]} {
+                continue
+            }
+            set key [drive_of $name]
+            if {$key ne {}} {
+                dict lappend families [lindex $key 0] [list [lindex $key 1] $name]
+            }
+        }
+    }
+    set sized 0
+    for {set step 1} {$step <= 3} {incr step} {
+        set changed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set driver NULL
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } elseif {[$iterm isInputSignal]} {
+                    set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+                    if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+                        set worst $slew
+                    }
+                }
+            }
+            if {$driver eq "NULL" || $worst <= $threshold_ps} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$inst isDoNotTouch]} {
+                continue
+            }
+            set key [drive_of [$master getName]]
+            if {$key eq {} || ![dict exists $families [lindex $key 0]]} {
+                continue
+            }
+            set next {}
+            foreach candidate [lsort -real -index 0 [dict get $families [lindex $key 0]]] {
+                if {[lindex $candidate 0] > [lindex $key 1]} {
+                    set next [lindex $candidate 1]
+                    break
+                }
+            }
+            if {$next eq {}} {
+                continue
+            }
+            puts [format "eco: slew sizing, %s: load %.1f ps, %s to %s" \
+                [$net getName] $worst [$master getName] $next]
+            $inst swapMaster [[ord::get_db] findMaster $next]
+            incr changed
+        }
+        incr sized $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "eco: slew sizing, $sized drivers stronger"
+    return $sized
+}
+
 proc destroy_wires {nets} {
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
@@ -164,17 +250,90 @@ proc destroy_wires {nets} {
     }
 }
 # Detailed route, returning the markers of the router's last report. A
-# missing report counts as a failure.
-proc route_eco {drc_file} {
+# missing report counts as a failure. The router's output also goes to
+# log_file, where a stop on a pin without an access point names the pin.
+proc route_eco {drc_file log_file} {
     file delete $drc_file
-    detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+    tee -file $log_file [list detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1]
     if {![file exists $drc_file]} {
         error "the router wrote no DRC report"
     }
+    return [llength [marker_nets $drc_file]]
+}
+
+# The markers of a router report, each as the list of nets that it names
+proc marker_nets {drc_file} {
     set channel [open $drc_file]
-    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    set text [read $channel]
     close $channel
+    set markers {}
+    foreach chunk [lrange [split [regsub -all -line {^\s*violation type} $text "\x01"] "\x01"] 1 end] {
+        set nets {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $chunk] {
+            lappend nets $name
+        }
+        lappend markers $nets
+    }
     return $markers
+}
+
+# Signal nets by name, skipping names that are not nets of the block
+proc signal_nets {names} {
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Route on kept wires. In run t16 (13e2253) the first round's route stopped
+# on DRT-1231, a pin without an access point on a net that the round had not
+# touched (u_response...value[11] SE), and the whole re-lay that followed
+# stuck at 386 markers around the round's new buffers in the spine's column.
+# A stop on such a pin now takes the wires of every net of its instance, and
+# markers take the wires of the nets that they name; the route then runs
+# again on the other wires, up to four times in all.
+proc route_kept {drc_file log_file} {
+    for {set try 1} {$try <= 4} {incr try} {
+        if {[catch {route_eco $drc_file $log_file} markers]} {
+            set channel [open $log_file]
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+            close $channel
+            if {$pins eq {}} {
+                error $markers
+            }
+            set names {}
+            foreach {match pin} $pins {
+                set inst [$::block findInst [file dirname $pin]]
+                if {$inst eq "NULL"} {
+                    error "DRT-1231 names $pin, which is not an instance's pin"
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        lappend names [[$iterm getNet] getName]
+                    }
+                }
+            }
+            set nets [signal_nets $names]
+            destroy_wires $nets
+            puts "eco: route try $try stopped on a pin without an access point; [llength $nets] nets of its instance lose their wires"
+            continue
+        }
+        if {$markers == 0} {
+            return 0
+        }
+        set names {}
+        foreach marker [marker_nets $drc_file] {
+            lappend names {*}$marker
+        }
+        set nets [signal_nets $names]
+        puts "eco: route try $try left $markers DRC markers; the [llength $nets] nets that they name lose their wires"
+        destroy_wires $nets
+    }
+    return [route_eco $drc_file $log_file]
 }
 
 # Rounds
@@ -199,6 +358,7 @@ proc route_eco {drc_file} {
 # round on the hold repair aims 10 ps over the limit (5 ps in the first),
 # since r7's second route moved hold by 7.8 ps against its estimate.
 set max_rounds 4
+set current_spef $build/eco_before.spef
 for {set round 1} {$round <= $max_rounds} {incr round} {
     if {$round >= 2} {
         # From run r10 on, a setup miss of at most 20 ps at SS with hold,
@@ -215,8 +375,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         # The round's placement estimates serve the nets that it changes;
         # every other net keeps the last round's extraction.
         estimate_parasitics -placement
+        set current_spef $build/$after_name.spef
         foreach corner {ss ff} {
-            read_spef -corner $corner $build/$after_name.spef
+            read_spef -corner $corner $current_spef
         }
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -247,6 +408,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         unset_case_analysis [get_ports $port]
     }
     split_wire_slew_nets 256 16
+    # The sizing leaves the parasitics' state unsettled for the repairs
+    # (EST-0104), so the estimates and the extraction are read again.
+    if {[size_slew_drivers 290] > 0} {
+        estimate_parasitics -placement
+        foreach corner {ss ff} {
+            read_spef -corner $corner $current_spef
+        }
+    }
     # Placement estimates of the new nets leave out the detours of routing, so
     # the repair aims 20% under the slew and capacitance limits on the nets
     # that it changes.
@@ -272,7 +441,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             $inst setPlacementStatus PLACED
         }
     }
+    # New and resized cells keep one site free on each side. In run t16 the
+    # first round legalised twelve new BUFx6f into about 7 by 20 um of the
+    # spine's column, and the route stuck at 386 markers around them.
+    set moving {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend moving [sta::find_instance [$inst getName]]
+        }
+    }
+    set_placement_padding -left 1 -right 1 -instances $moving
     legalize
+    set_placement_padding -left 0 -right 0 -instances $moving
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
@@ -326,10 +506,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     check_layout
 
     set drc_file $report_dir/eco_drc.rpt
-    # A route on kept wires can stop on a pin without an access point
-    # (DRT-1231) or end with markers. The round then falls back to the
-    # whole re-lay that every round made up to r9, and the log says so.
-    set failed [catch {route_eco $drc_file} markers]
+    # Should the route on kept wires still stop or end with markers, the
+    # round falls back to the whole re-lay that every round made up to r9,
+    # and the log says so.
+    set route_log $build/logs/9_eco_route$round.log
+    set failed [catch {route_kept $drc_file $route_log} markers]
     if {$failed || $markers > 0} {
         puts "eco: the route on kept wires [expr {$failed ? "stopped: $markers" : "left $markers DRC markers"}]; every signal wire is laid again"
         set all {}
@@ -339,7 +520,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
         destroy_wires $all
-        set markers [route_eco $drc_file]
+        set markers [route_eco $drc_file $route_log]
     }
     puts "eco: $markers DRC markers"
     if {![design_is_routed]} {

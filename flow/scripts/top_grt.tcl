@@ -31,8 +31,14 @@ foreach port {scan_en test_mode} {
 # run r7 repair to the limit here left 230 pins over it once routed and
 # extracted, which the ECO then had to repair and route again. The repair
 # here therefore aims 20% under the slew and capacitance limits, as the
-# ECO's own repair does.
-repair_design -slew_margin 20 -cap_margin 20
+# ECO's own repair does. In run t16 (13e2253) 22 pins were still over the
+# slew limit once routed and extracted, up to 393.5 ps against 320: the
+# worst were AO21x1 wires of about 85 um in the spine's column, which the
+# global route's estimate had put under 256 ps. The ECO's repair of them
+# crowded that column, and its route stuck at 354 to 386 markers there
+# (runs t16, X1 to X3). Slew therefore aims 40% under the limit here, where
+# the detailed route still lays every net.
+repair_design -slew_margin 40 -cap_margin 20
 foreach port {scan_en test_mode} {
     set_case_analysis 0 [get_ports $port]
 }
