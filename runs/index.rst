@@ -659,3 +659,30 @@ after detailed routing the figures are on extracted parasitics.
      - 0 markers
      - every top database from the floorplan to the final one equal to ``r11``'s by SHA-1, the SPEF equal but for its date, the GDS equal by layout comparison: the top's stages after the clock tree repeat on one machine
      - `r11 <r11.rst>`_
+   * - ``t16``
+     - top, 13e2253 (register port) on ``r11``'s slice, 8 threads
+     - ECO round 2, stopped
+     - -8.1 before the ECO, +8.6 after round 1
+     - -14.4 before the ECO
+     - -7.0 after round 1 (FF)
+     - 0 markers after the route; 386 after round 1
+     - 22 slew pins after the route in the spine's column; the ECO's 44 buffers there and its route stuck at 386 markers (DRT-1231 on the kept wires first); trials X1 to X3 on its database (padding, retries, driver sizing) stuck at 354 to 398
+     - `t16 <t16.rst>`_
+   * - ``r12``
+     - both levels, 37c4d31, ``make signoff``, 8 threads
+     - slice signed off; stopped in the top's route
+     - +45.8 slice
+     - 0.0
+     - +3.9 slice (FF)
+     - 0 markers (slice)
+     - slice DEF equal to ``r11``'s, SIGNOFF PASS; stopped at 00:13 since its top had ``t16``'s inputs
+     - `t16 <t16.rst>`_
+   * - ``t17``
+     - top, 4ccf0bb (global route's slew repair at 40%, ECO retries) on ``r11``'s slice, 8 threads
+     - top signed off (``--record``); not a release run
+     - +13.7 top (sign-off)
+     - 0.0
+     - +8.5 top (FF)
+     - 0 markers (route and both ECO rounds)
+     - 0 slew pins after the route; ECO 17 then 52 instances on kept wires; first sign-off failed ``levels`` (slice report older than the RTL change) and ``record`` (wire 462,730 um against 416,070); flat timing met at SS and FF in both modes, landing 129.0 to 136.0 ps at SS
+     - `t16 <t16.rst>`_

@@ -10,7 +10,7 @@ built in ASAP7 for 900 MHz.
 
 <img src="doc/images/lamar_sf_routed.png" width="300" alt="Routed top: eight slices in two columns with the spine between them">
 
-The routed top of run `r11` (399 x 485 um): eight slices beside the
+The routed top of run `t17` (399 x 485 um): eight slices beside the
 spine, the west column as drawn and the east column mirrored, with the
 spine's routing on M2 to M7 and the supply mesh hidden.
 
@@ -45,7 +45,7 @@ off both levels but failed the views' read-back):
   the reason earlier flat timing had a margin the plan could not explain
   (run `t13`, [runs/t13.rst](runs/t13.rst)).
 
-## Main after release 1.1: run `r11` (not a release)
+## Main after release 1.1: runs `r11` and `t17` (not a release)
 
 Release 1.1 stays the signed-off release, since no single `make signoff`
 has run on a later commit. Main carries three changes since then:
@@ -60,7 +60,9 @@ has run on a later commit. Main carries three changes since then:
 - a top ECO that routes again only the nets that a round touched and
   keeps every other wire (13930ee, 0a0e3b0; runs `e1` to `e3`), and a
   top vt stage with setup swaps (c565ae6) and slower clock buffers for
-  registers clocked more than 40 ps before the mean (11ce836);
+  registers clocked more than 40 ps before the mean (11ce836), and from
+  4ccf0bb a slew repair at global route 40% under the limit, with retries
+  of the ECO's route on kept wires;
 - the register port's handling of a reset of `rst_n` alone (interface,
   "Reset"; plan, "Reset"): an access that is not yet acknowledged when the
   engine leaves reset is carried out again, and only that new access is
@@ -69,12 +71,8 @@ has run on a later commit. Main carries three changes since then:
   flag); the bench's `reset_reg` run failed with 19 errors without the
   first and with 4, on a slice register read, without the second.
 
-Commit 13e2253 changes the spine's RTL after `r11`, whose top does not
-contain it. Its layout is open until a run of the top at 13e2253 or later
-is recorded in runs/.
-
-Run `r11` ([runs/r11.rst](runs/r11.rst)) laid out both levels with all
-three and signed off each: `SIGNOFF PASS lamar_sf_slice` (28 checks,
+Run `r11` ([runs/r11.rst](runs/r11.rst)) laid out both levels with the
+changes up to 11ce836 and signed off each: `SIGNOFF PASS lamar_sf_slice` (28 checks,
 `record` included) and `SIGNOFF PASS lamar_sf` (28 checks, levels among
 them). Flat timing is met at SS and FF in both modes in all eight
 placements, and every one of the project's own checks passes. It is not a
@@ -84,55 +82,82 @@ sign-off could record its figures (`--record`; its `record` check
 therefore compared nothing), and the top was built again from its vt
 stage after its first sign-off failed the port skew of the clocks check
 (65.1 ps against 55.6 ps; 37.1 ps after 11ce836). The inputs of every
-stage at the end are those of 11ce836. A release still needs one `make
-signoff` on a commit that carries `r11`'s figures; on this machine `r11`
-took 69 minutes for the slice, 50 for the top's layout and 36 for the
-top's sign-off. The candidates `r9` and `r10` (runs/r9.rst, runs/r10.rst)
-did not finish their tops.
+stage at the end are those of 11ce836. The candidates `r9` and `r10`
+(runs/r9.rst, runs/r10.rst) did not finish their tops.
 
-| Figure | Release 1.1 (`r8`) | Main (`r11`) |
-|---|---|---|
-| Slices' latest registers after the spine's mean, SS (flat timing) | 187.4 to 214.5 ps | 121.7 to 131.9 ps |
-| The same at FF | 97.7 to 157.0 ps | 88.2 to 97.0 ps |
-| Closest boundary setup at SS, hold at FF (flat) | 48.7 ps, 10.2 ps | 115.3 ps, 21.1 ps |
-| Top setup at SS, hold at FF (sign-off) | +9.9 ps, +7.7 ps | +12.4 ps, +5.0 ps |
-| Top ECO rounds | 3 | 1 |
-| Hold-chain cells a slice | 2,617 | 1,986 |
-| Slice cells (without taps and fill) | 32,476 | 31,697 |
-| Slice clock insertion, mean at SS | 230.4 ps | 202.4 ps |
-| Slice setup at SS, hold at FF (sign-off) | +3.3 ps, +0.2 ps | +45.8 ps, +3.9 ps |
-| Socket port registers, mean insertion at SS; port skew | 301.2 ps; 44.0 ps | 336.4 ps; 37.1 ps |
-| SLVT share, all levels | 18.5% | 17.2% |
-| Power with the workload (top, each slice at its own run's figure) | 235.0 mW | 235.1 mW |
+Commit 13e2253 changed the spine's RTL after `r11` (the slice's RTL did
+not change), so the top was laid out again on `r11`'s slice
+([runs/t16.rst](runs/t16.rst)). Run `t16`, at 13e2253's flow, routed
+clean, but its extraction left 22 pins over the slew limit in the spine's
+column, and the ECO's repair there made its route stick at 354 to 398
+markers in every form tried (trials X1 to X3). Commit 4ccf0bb makes the
+global route stage's slew repair aim 40% under the limit and gives the
+ECO a retry on kept wires; run `t17` built the top again from that stage
+with 4ccf0bb's flow inputs: ECO in two rounds with 0 markers, top
+sign-off 27 of 29 checks in its first run, where `levels` failed because
+the slice's sign-off report predated the RTL change (the slice's bench
+reads the spine's files) and `record` failed on figures that the change
+moved (routed wire 462,730 um against 416,070, excepted endpoints 636
+against 632; the router reported about 463,000 um in `t16`'s ECO too,
+before 4ccf0bb, so the longer wire came with the new synthesis and
+placement, for a cause not looked into). The slice's sign-off then passed
+again on the same slice (`SIGNOFF PASS lamar_sf_slice`, 28 checks,
+`record` included). The top's second sign-off, with `--record`, ran while
+the slice's was emptying its folder, so its `levels` check found no
+slice report and its `record` check wrote a power of 9.8 mW, without the
+slices; a third, with `--record` again, was run after it. Flat timing is met at SS and FF in both modes, and
+every one of the project's own checks passes on `t17`'s top, the netlist
+bench with the new `reset_reg` run among them. A release still needs one
+`make signoff` on a commit that carries these figures: a run of 37c4d31
+(`r12`) was stopped when `t16`'s ECO stuck, after its slice had come out
+with a DEF equal to `r11`'s.
+
+| Figure | Release 1.1 (`r8`) | `r11` | Main (`r11`'s slice, `t17`'s top) |
+|---|---|---|---|
+| Slices' latest registers after the spine's mean, SS (flat timing) | 187.4 to 214.5 ps | 121.7 to 131.9 ps | 129.0 to 136.0 ps |
+| The same at FF | 97.7 to 157.0 ps | 88.2 to 97.0 ps | 96.6 to 102.7 ps |
+| Closest boundary setup at SS, hold at FF (flat) | 48.7 ps, 10.2 ps | 115.3 ps, 21.1 ps | 122.7 ps, 16.4 ps |
+| Top setup at SS, hold at FF (sign-off) | +9.9 ps, +7.7 ps | +12.4 ps, +5.0 ps | +13.7 ps, +8.5 ps |
+| Top ECO rounds | 3 | 1 | 2 |
+| Top routed wire | not read | 416,070 um | 462,730 um |
+| Spine registers at SS: mean, latest | not read | 366.3 ps, 418.8 ps | 366.4 ps, 379.6 ps |
+| Hold-chain cells a slice | 2,617 | 1,986 | 1,986 |
+| Slice cells (without taps and fill) | 32,476 | 31,697 | 31,697 |
+| Slice clock insertion, mean at SS | 230.4 ps | 202.4 ps | 202.4 ps |
+| Slice setup at SS, hold at FF (sign-off) | +3.3 ps, +0.2 ps | +45.8 ps, +3.9 ps | +45.8 ps, +3.9 ps |
+| Socket port registers, mean insertion at SS; port skew | 301.2 ps; 44.0 ps | 336.4 ps; 37.1 ps | 337.8 ps; 37.7 ps |
+| SLVT share, all levels | 18.5% | 17.2% | 17.3% |
+| Power with the workload (top, each slice at its own run's figure) | 235.0 mW | 235.1 mW | 235.0 mW |
 
 The landing target of 55 ps and the chain target of at most 300 cells a
 slice are missed; signoff/pending gives each with its cause and attempts.
 
 ## Targets
 
-The figures below come from run `r11`, which laid out the current main
-and signed off both levels (section above), unless another run is named.
+The figures below come from the slice of run `r11` and the top of run
+`t17`, which laid out the current main (section above), as each row
+names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +45.8 ps at SS; sign-off's slack check passes | `r11` |
-| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +12.4 ps at SS in sign-off (+13.0 ps in the final stage); sign-off's slack check passes | `r11` |
-| Hold at SS and FF | no violation | slice +3.9 ps at FF (`spn_prb_data[19]` into a probe-queue flop), top +5.0 ps at FF; sign-off's slack check passes at both levels | `r11` |
-| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO; routing, drc (258 rules) and lvs pass. Top: 0 markers after the route and the ECO's one round; routing, drc (258 rules) and lvs pass | `r11` |
-| Clock slew | 60 ps at TT | slice 56.1 ps, top 44.1 ps; the clocks check passes at both levels | `r11` |
-| Clock insertion at the socket port registers | at most 350 ps, within the port window | 336.4 ps mean, 342.4 ps max at SS; port skew 37.1 ps against 55.6 ps; the clocks check passes | `r11` |
-| Slew | 320 ps | no pin over at either level (worst 299.9 ps in the slice, 252.0 ps at the top, at SS); the electrical check passes at both | `r11` |
-| Static IR drop | 1% in the slice, 2% at the top | slice 0.353% on VDD and 0.329% on VSS; top 1.681% on VDD and 1.467% on VSS, each slice counted at the power of its own run | `r11` |
-| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +12.4 ps at SS, hold +5.0 ps at FF (both inside the top); closest boundary setup 115.3 ps at SS (`clu7_upd_valid` into `u_slice7`), hold 21.1 ps at FF (`scan_in[18]` into `u_slice1`) | `r11` |
-| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `r11` steps |
-| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `r11` steps |
+| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +13.7 ps at SS in sign-off (+13.0 ps in the final stage); sign-off's slack check passes | `t17` |
+| Hold at SS and FF | no violation | slice +3.9 ps at FF (`spn_prb_data[19]` into a probe-queue flop), top +8.5 ps at FF (a scan path between two response-queue flops); sign-off's slack check passes at both levels | `r11`, `t17` |
+| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO; routing, drc (258 rules) and lvs pass (`r11`). Top: 0 markers after the route and after each of the ECO's two rounds; routing, drc (258 rules) and lvs pass (`t17`) | `r11`, `t17` |
+| Clock slew | 60 ps at TT | slice 56.1 ps, top 42.6 ps; the clocks check passes at both levels | `r11`, `t17` |
+| Clock insertion at the socket port registers | at most 350 ps, within the port window | 337.8 ps mean, 340.2 ps max at SS; port skew 37.7 ps against 55.6 ps; the clocks check passes | `t17` |
+| Slew | 320 ps | no pin over at either level (worst 299.9 ps in the slice, 254.4 ps at the top, at SS); the electrical check passes at both | `r11`, `t17` |
+| Static IR drop | 1% in the slice, 2% at the top | slice 0.353% on VDD and 0.329% on VSS (`r11`); top 1.681% on VDD and 1.466% on VSS, each slice counted at the power of its own run (`t17`) | `r11`, `t17` |
+| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +13.7 ps at SS (inside the top), hold +5.1 ps at FF (inside `u_slice0`, into an SRAM); closest boundary setup 122.7 ps at SS (`clu1_upd_valid` into `u_slice1`), hold 16.4 ps at FF (`clu4_upd_data[38]` into `u_slice4`) | `t17` |
+| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `t17` steps |
+| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `t17` steps |
 | Updates to one set | one per cycle | 100 per 100 cycles | `b2` |
 | Updates to different sets | one per cycle | 80 per 100 cycles, **not met** | `b2` |
-| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,885 um2 | `r8`, unchanged in `r11` |
+| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,885 um2 | `r8`, unchanged in `r11` and `t17` |
 | Starting utilization, slice | 54% | 54.39% of the fixed core after placement | `r11` |
-| Channels between partitions | at most 10 um | 7.02 um | `r8`; the floorplan check passes in `r11` |
-| SLVT share | at most 35% of cells | slice 17.5%, top 14.0%, all levels 17.2% | `r11` |
-| Power with the workload's activity | (no limit) | slice 28.15 mW, top 235.1 mW with each slice at its own run's figure | `r11` |
+| Channels between partitions | at most 10 um | 7.02 um | `r8`; the floorplan check passes in `r11` and `t17` |
+| SLVT share | at most 35% of cells | slice 17.5%, top 15.1%, all levels 17.3% | `r11`, `t17` |
+| Power with the workload's activity | (no limit) | slice 28.15 mW, top 235.0 mW with each slice at its own run's figure | `r11`, `t17` |
 
 Updates to different sets settle at four in five cycles because each one
 needs five accesses of four single-port SRAMs. The plan (section
@@ -144,27 +169,29 @@ platform's typical-only SRAM view and is an estimate.
 Closed, each shown by the run named: the specification and interface, the
 Murphi models, the RTL of both levels at full size (frozen from commit
 5c6de25, see the plan's section "RTL freeze", with the changes that layout
-runs asked for since, review findings L4 and L5, and the register engine's
-change for the bench's `reset_reg` run), the testbench with
+runs asked for since, review findings L4 and L5, and the register port's
+changes for the bench's `reset_reg` run), the testbench with
 its reference model (coverage and the mutants pass in both sign-off runs),
 the constraints for both modes, the flow of both levels from RTL to GDS
 with scan, clock trees, routing, ECO stages and threshold-voltage stages,
 the hand-off views with their read-back, and one `make signoff` from a
 clean checkout in which every step passed (`r8`): both levels' sign-off
 whole, flat timing at both corners in both modes, and every project check
-listed under "Building and testing". For the current main, run `r11` gave
-the same verdicts at both levels, in steps that were not one `make
-signoff`.
+listed under "Building and testing". For the current main, `r11`'s
+slice was signed off again after 13e2253 (`SIGNOFF PASS lamar_sf_slice`),
+and `t17`'s top passed every check but `levels` (and `record`, which its
+RTL change moved) in sign-off, in steps that were not one `make signoff`
+(runs/t16.rst).
 
 Open, each in [signoff/pending](signoff/pending) with its figure and
 cause: the slice's clock insertion (230.4 ps at SS in `r5` to `r8`,
 202.4 ps in `r11`) against the plan's 150 ps, with its 1,986 hold-chain
 cells against release 1.2's target of 300 a slice; the slices' landing
-against the spine's mean (121.7 to 131.9 ps at SS in `r11`) against
+against the spine's mean (129.0 to 136.0 ps at SS in `t17`) against
 release 1.2's target of 55 ps, which `make landing-check` checks outside
 `make signoff`; and the different-set update rate (80 per 100). None is
 judged by the sign-off command. A release of the current main is open: it
-needs one `make signoff` on a commit that carries `r11`'s figures.
+needs one `make signoff` on a commit that carries `t17`'s figures.
 
 Weak points, found by runs and reasoning, that no check fails on:
 
@@ -182,8 +209,16 @@ Weak points, found by runs and reasoning, that no check fails on:
 
 - The top's ECO rounds have not converged steadily. Up to `r9` each
   round routed every net again, and `r8` needed three rounds, `t12` all
-  four. From `r10` the rounds keep the untouched wires, and `r11` met
-  every limit in one round. But in `r10` the repair of the second and
+  four. From `r10` the rounds keep the untouched wires, `r11` met every
+  limit in one round and `t17` in two. In `t16` the route of an ECO that
+  put 44 buffers and 27 resizes into the spine's column stuck at 354 to
+  398 markers whether it kept the other wires or laid all again (trials X1
+  to X3): the column has little routing room to spare, and `t17` avoided
+  the need by a harder slew repair before the detailed route, not by a
+  route that can absorb such an ECO. In `t17`'s first round the hold
+  repair reported a scan input mended (-6.0 ps by its parasitics) that
+  the extraction after the route still gave at -6.6 ps; the second round
+  mended it. In `r10` the repair of the second and
   later rounds did not see a setup miss that the extraction showed
   (-8.6 ps), while a fresh session's repair on the same files found it
   (8 endpoints), for a cause that is not known (run `e3` ruled out the
@@ -191,21 +226,26 @@ Weak points, found by runs and reasoning, that no check fails on:
   are meant to take such a miss; in `r11` there was none for them.
 - The top's clock tree as extracted differs from its estimate at the tree
   stage. In `r11` the cluster gate synchronisers came 35 ps earlier than
-  estimated and were mended by flavour swaps in the vt stage, and one band
-  driver's net takes 68 ps to its leaves, so about 350 spine registers are
-  clocked 35 to 52 ps after the mean (366.3 ps at SS); no check limits
-  this, and it was not mended.
+  estimated and were mended by flavour swaps in the vt stage (ten buffers
+  in `t17`), and one band driver's net took 68 ps to its leaves, so about
+  350 spine registers were clocked 35 to 52 ps after the mean (366.3 ps at
+  SS). In `t17` the spine's latest register is 13.2 ps after the mean;
+  no check limits this, and no change aimed at it.
 - The slice's layout does not repeat on every machine. `r9` and `r10`
   gave equal figures, but `r11`, with the same inputs and thread count,
   parted from them at the detailed route (setup before the ECO 18.1 ps
-  against 19.0 ps). The figures stayed within the record check's 2%.
+  against 19.0 ps). The figures stayed within the record check's 2%. On
+  one machine it repeated: `r12`'s slice gave a DEF equal to `r11`'s,
+  though the database files differ in bytes from the global route stage
+  on.
 - The views' clock-to-output tables hold the slowest path without derate
   for both checks, so for hold at a receiver of a slice output the model
   is optimistic by up to 22.9 ps at SS (read-back, for the record); flat
-  timing covers those paths (boundary hold out of the slices 48.4 ps or
-  more at FF in `r11`).
+  timing covers those paths (boundary hold out of the slices 88.5 ps or
+  more at FF in `t17`).
 - Thin margins: hold at FF, +3.9 ps in the slice (an input into a
-  probe-queue flop) and +5.0 ps at the top, in sign-off.
+  probe-queue flop) and +8.5 ps at the top in sign-off, +5.1 ps in flat
+  timing (into an SRAM of `u_slice0`).
 
 ## The slice
 
@@ -250,9 +290,9 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on each level, the
 project's own checks (floorplan and scan targets, scan shift through every
 chain of the slice, the four-state reset simulation), and each of those own
-checks once on a bad input, where it must fail. It took 630 s (10.5
-minutes) on a clean clone of commit 5c073d7 with an empty HOME, beside the
-slice's layout of `r11`.
+checks once on a bad input, where it must fail. It took 753 s (12.6
+minutes) on a clean clone of commit 4ccf0bb with an empty HOME, beside the
+top's layout of `t17`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 at 8 threads), builds the hand-off views (`make views`), runs `signoff
