@@ -86,7 +86,8 @@ the top's database.
 
 The tables below are written by ``make pin-table`` (``scripts/pin_table.py``)
 from the final databases of both levels. This copy was read from the final
-databases of run r11. The pins are placed at the floorplan stage on the
+databases of run r11's slice and run t17's top (runs/t16.rst), which was
+built in r11's work tree. The pins are placed at the floorplan stage on the
 fixed outline. The script
 fails, and leaves the tables as they were, when a database is missing or
 unreadable, when a pin has no shape or lies off the die edge, when a bus has
@@ -477,14 +478,15 @@ tape-out.
 What has not been checked
 -------------------------
 
-Both levels of the current design are signed off in run r11 (``SIGNOFF
-PASS`` from the sign-off command at each level, runs/r11.rst), the views
-of that run read back within their bounds, and flat timing across both
-levels is met at SS and FF in both modes. Run r11 is not a release run:
-its steps were not one ``make signoff``, and the top's recorded figures
-come from that run itself. The last release run is r8 (release 1.1,
-commit d58708b), which predates the clock structure and the register
-engine's change described here. The README and the pending list give
+Both levels of the current design are signed off: the slice of run r11
+and the top of run t17, which was laid out on that slice after the
+register port's change of 13e2253 (``SIGNOFF PASS`` from the sign-off
+command at each level; runs/r11.rst, runs/t16.rst). The views read back
+within their bounds, and flat timing across both levels is met at SS and
+FF in both modes. Neither is a release run: their steps were not one
+``make signoff``, and the top's recorded figures come from t17 itself.
+The last release run is r8 (release 1.1, commit d58708b), which predates
+the clock structure and the register port's changes described here. The README and the pending list give
 every open item with its figure, and these are the ones that matter to
 integration:
 
@@ -494,17 +496,19 @@ integration:
 - The slice's Liberty carries derated setup and hold values (see above),
   but its clock-to-output tables are the slowest path without derate and
   stand for both checks; for hold at a receiver of a slice output it is
-  optimistic by up to 22.9 ps at SS against the extracted netlist. In r11
-  every such path across a slice boundary has 48.4 ps of hold or more at
+  optimistic by up to 22.9 ps at SS against the extracted netlist. In t17
+  every such path across a slice boundary has 88.5 ps of hold or more at
   FF in flat timing.
 - The thinnest margins are hold at FF: +3.9 ps in the slice (an input
-  into a probe-queue flop) and +5.0 ps at the top.
+  into a probe-queue flop) and +8.5 ps at the top in sign-off; +5.1 ps in
+  flat timing, into an SRAM of ``u_slice0``.
 
 Figures and their runs
 ----------------------
 
-Every figure below is from run r11 (runs/r11.rst; the inputs of commit
-11ce836) unless another run is named.
+The slice's figures are from run r11 (runs/r11.rst; the inputs of commit
+11ce836), the top's and flat timing's from run t17 (runs/t16.rst; the
+inputs of commit 4ccf0bb), as each row names.
 
 .. list-table::
    :header-rows: 1
@@ -535,49 +539,49 @@ Every figure below is from run r11 (runs/r11.rst; the inputs of commit
      - 56.1 ps at TT in sign-off (limit 60 ps)
      - r11
    * - top setup at SS
-     - +12.4 ps in sign-off, +13.0 ps in the final stage; sign-off's slack
+     - +13.7 ps in sign-off, +13.0 ps in the final stage; sign-off's slack
        check passes at every corner
-     - r11
+     - t17
    * - top hold
-     - +32.5 ps at SS, +5.0 ps at FF
-     - r11
+     - +34.5 ps at SS in the final stage, +8.5 ps at FF in sign-off
+     - t17
    * - top markers and slew
-     - 0 markers; no pin over the slew limit (worst 252.0 ps at SS)
-     - r11
+     - 0 markers; no pin over the slew limit (worst 254.4 ps at SS)
+     - t17
    * - socket port registers, clock insertion
-     - mean 336.4 ps (331.1 to 342.4) at SS, mean 247.1 ps (242.4 to
-       252.3) at FF; 29.9 and 20.4 ps before the spine's mean, within the
-       window of the clocks check (port skew 37.1 ps against 55.6 ps)
-     - r11
+     - mean 337.8 ps (330.6 to 340.2) at SS, mean 248.4 ps (243.7 to
+       250.8) at FF; 28.6 and 17.4 ps before the spine's mean, within the
+       window of the clocks check (port skew 37.7 ps against 55.6 ps)
+     - t17
    * - spine registers, clock insertion
-     - mean 366.3 ps (329.2 to 418.8) at SS, mean 267.5 ps (242.4 to
-       321.5) at FF
-     - r11
+     - mean 366.4 ps (328.7 to 379.6) at SS, mean 265.8 ps (241.8 to
+       276.6) at FF
+     - t17
    * - slice registers after the spine's, by the latest register
-     - latest register 121.7 to 131.9 ps at SS, 88.2 to 97.0 ps at FF;
-       the slices' means 100.6 to 110.8 ps at SS and 75.9 to 84.7 ps at FF
+     - latest register 129.0 to 136.0 ps at SS, 96.6 to 102.7 ps at FF;
+       the slices' means 107.9 to 114.9 ps at SS and 84.3 to 90.4 ps at FF
        after the spine's, inside the budgets' window of 60 to 150 ps at SS
        and at most 110 ps at FF (plan, "Budgets set again from flat
        timing"); the 55 ps landing target is missed
-     - r11 (flat timing)
+     - t17 (flat timing)
    * - paths across the slice boundary
      - flat, all eight places, extracted parasitics of both levels: met at
-       SS and FF in both modes; closest setup 115.3 ps at SS
-       (``clu7_upd_valid`` into ``u_slice7``), closest hold 21.1 ps at FF
-       (``scan_in[18]`` into ``u_slice1``)
-     - r11 (flat timing)
+       SS and FF in both modes; closest setup 122.7 ps at SS
+       (``clu1_upd_valid`` into ``u_slice1``), closest hold 16.4 ps at FF
+       (``clu4_upd_data[38]`` into ``u_slice4``)
+     - t17 (flat timing)
    * - static drop
-     - slice 0.353% on VDD and 0.329% on VSS against 1%; top 1.681% on VDD
-       and 1.467% on VSS against 2%
-     - r11
+     - slice 0.353% on VDD and 0.329% on VSS against 1% (r11); top 1.681%
+       on VDD and 1.466% on VSS against 2% (t17)
+     - r11, t17
    * - power with the workload's activity
-     - 235.1 mW for the block in the top's sign-off, each slice counted at
+     - 235.0 mW for the block in the top's sign-off, each slice counted at
        the 28.15 mW of its own run
-     - r11
+     - t17
 
 The clock arrival at each slice's clock pin and at the slice's latest
 register (the pin's arrival plus the latest register in the slice's view),
-taken from the final stage's clock report of r11. The offset is from the
+taken from the final stage's clock report of t17. The offset is from the
 mean arrival at the spine's registers.
 
 .. list-table::
@@ -591,35 +595,35 @@ mean arrival at the spine's registers.
      - The same at FF
    * - 0, 1
      - 0
-     - 273.2, 273.1 ps
-     - 207.4, 207.3 ps
-     - 132.2, 132.1 ps
-     - 97.0, 96.9 ps
+     - 273.7, 273.6 ps
+     - 208.0, 207.9 ps
+     - 132.5, 132.4 ps
+     - 99.3, 99.2 ps
    * - 2, 3
      - 1
-     - 276.1, 275.7 ps
-     - 209.8, 209.4 ps
-     - 135.1, 134.6 ps
-     - 99.4, 99.0 ps
+     - 275.7, 275.4 ps
+     - 209.5, 209.3 ps
+     - 134.5, 134.2 ps
+     - 100.9, 100.6 ps
    * - 4, 5
      - 2
-     - 268.5, 268.5 ps
-     - 203.0, 203.0 ps
-     - 127.5, 127.4 ps
-     - 92.6, 92.6 ps
+     - 280.4, 280.1 ps
+     - 213.7, 213.5 ps
+     - 139.2, 138.9 ps
+     - 105.0, 104.8 ps
    * - 6, 7
      - 3
-     - 266.4, 266.2 ps
-     - 201.4, 201.2 ps
-     - 125.4, 125.2 ps
-     - 91.0, 90.8 ps
+     - 279.4, 279.4 ps
+     - 213.0, 213.0 ps
+     - 138.2, 138.2 ps
+     - 104.3, 104.3 ps
 
 The final stage's offsets come from the slice's view, flat timing's from
 the slice's own extracted registers, so the two differ by a few
 picoseconds.
 
 The worst slack of the functional paths that cross each slice's boundary,
-from the flat timing of r11 (extracted parasitics of both levels):
+from the flat timing of t17 (extracted parasitics of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -630,22 +634,22 @@ from the flat timing of r11 (extracted parasitics of both levels):
      - Hold into it at FF
      - Hold out of it at FF
    * - 0, 1
-     - +122.4, +122.0 ps
-     - +187.5, +188.4 ps
-     - +22.3, +21.1 ps
-     - +98.5, +112.2 ps
+     - +123.1, +122.7 ps
+     - +186.6, +187.7 ps
+     - +19.9, +19.2 ps
+     - +92.2, +121.2 ps
    * - 2, 3
-     - +125.4, +124.7 ps
-     - +184.7, +185.5 ps
-     - +21.9, +22.3 ps
-     - +48.4, +79.4 ps
+     - +125.1, +124.6 ps
+     - +185.2, +185.8 ps
+     - +20.9, +21.3 ps
+     - +88.5, +101.5 ps
    * - 4, 5
-     - +118.2, +117.7 ps
-     - +192.3, +193.0 ps
-     - +29.0, +23.2 ps
-     - +98.2, +97.2 ps
+     - +129.7, +128.9 ps
+     - +179.7, +180.5 ps
+     - +16.4, +16.7 ps
+     - +103.6, +112.3 ps
    * - 6, 7
-     - +115.9, +115.3 ps
-     - +161.2, +174.7 ps
-     - +31.2, +31.3 ps
-     - +119.6, +131.1 ps
+     - +128.5, +128.1 ps
+     - +181.1, +178.3 ps
+     - +17.6, +17.5 ps
+     - +122.1, +133.4 ps

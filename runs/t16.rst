@@ -214,3 +214,10 @@ runs/signoff.csv. The slice's GDS is the one the slice's new report names
 (SHA-256 equal). A third top sign-off, with ``--record`` so that the
 power row is written again with the slices, started at 03:40 on the same
 databases, after the slice's report was complete.
+
+The third top sign-off (``-j 14``, 03:40 to 04:08) gave ``SIGNOFF PASS lamar_sf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record``. ``record`` wrote the top's figures into runs/signoff.csv (setup 13.7 ps at SS, hold 8.5 ps at FF, 235.0 mW, 462,727 um of wire), against which the next run of the top is compared.
+
+``lock`` was N/A in every sign-off here, because the clone lies where the
+locked files cannot be found; CI runs it (``.ci/run`` with an empty HOME
+on clean clones: 13 of 13 at 4ccf0bb, 02:17 to 02:30 UTC, and at
+5a1a11e, 03:40 to 03:54 UTC).

@@ -105,7 +105,9 @@ again on the same slice (`SIGNOFF PASS lamar_sf_slice`, 28 checks,
 `record` included). The top's second sign-off, with `--record`, ran while
 the slice's was emptying its folder, so its `levels` check found no
 slice report and its `record` check wrote a power of 9.8 mW, without the
-slices; a third, with `--record` again, was run after it. Flat timing is met at SS and FF in both modes, and
+slices. The third, with `--record` again, gave `SIGNOFF PASS lamar_sf`
+(28 checks, `levels` among them; `record` wrote the figures in
+runs/signoff.csv). Flat timing is met at SS and FF in both modes, and
 every one of the project's own checks passes on `t17`'s top, the netlist
 bench with the new `reset_reg` run among them. A release still needs one
 `make signoff` on a commit that carries these figures: a run of 37c4d31
@@ -178,10 +180,9 @@ the hand-off views with their read-back, and one `make signoff` from a
 clean checkout in which every step passed (`r8`): both levels' sign-off
 whole, flat timing at both corners in both modes, and every project check
 listed under "Building and testing". For the current main, `r11`'s
-slice was signed off again after 13e2253 (`SIGNOFF PASS lamar_sf_slice`),
-and `t17`'s top passed every check but `levels` (and `record`, which its
-RTL change moved) in sign-off, in steps that were not one `make signoff`
-(runs/t16.rst).
+slice was signed off again after 13e2253 (`SIGNOFF PASS lamar_sf_slice`)
+and `t17`'s top was signed off (`SIGNOFF PASS lamar_sf`, with
+`--record`), in steps that were not one `make signoff` (runs/t16.rst).
 
 Open, each in [signoff/pending](signoff/pending) with its figure and
 cause: the slice's clock insertion (230.4 ps at SS in `r5` to `r8`,
