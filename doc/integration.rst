@@ -137,9 +137,10 @@ their runs". The arrival measured at each slice's clock pin is given under
 Each is released into reset synchronisers inside the block, so the chip
 need not align the release to a clock edge. ``rst_n`` is shared with the
 cluster-cache banks. After its release the block needs about 270 cycles of
-``clk`` before ``sock_prb_ready`` rises, and a register access that meets
-``rst_n`` alone is carried out or not as that section gives (Lamar-SF
-interface, section "Reset").
+``clk`` before ``sock_prb_ready`` rises. How long ``rst_n`` is held
+asserted, and whether a register access that meets ``rst_n`` alone is
+carried out, are as that section gives (Lamar-SF interface, section
+"Reset").
 
 Port budgets
 ------------

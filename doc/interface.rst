@@ -422,15 +422,15 @@ a stream of one never holds the other back by more than one operation.
 Reset
 -----
 
-``rst_n`` resets the spine and every slice. It is shared with the
-cluster-cache banks. From the edge after it asserts, ``sock_prb_ready``,
-``sock_rsp_valid``, every ``cluN_upd_ready``, ``cluN_prb_valid`` and
-``cluN_rsp_credit`` are low, and they stay low while it is asserted. A socket
-probe that is outstanding when it asserts is never answered. After it is
-released, each slice clears its directory (256 cycles), then raises
-``cluN_upd_ready`` and grants its response credits. ``sock_prb_ready`` rises
-only when all eight slices have granted their probe-input credits to the
-spine, about 270 cycles after release.
+``rst_n`` resets the spine and every slice. It is held asserted for at least
+one cycle of ``clk``. It is shared with the cluster-cache banks. From the edge
+after it asserts, ``sock_prb_ready``, ``sock_rsp_valid``, every
+``cluN_upd_ready``, ``cluN_prb_valid`` and ``cluN_rsp_credit`` are low, and
+they stay low while it is asserted. A socket probe that is outstanding when it
+asserts is never answered. After it is released, each slice clears its
+directory (256 cycles), then raises ``cluN_upd_ready`` and grants its response
+credits. ``sock_prb_ready`` rises only when all eight slices have granted
+their probe-input credits to the spine, about 270 cycles after release.
 
 ``rst_reg_n`` resets the register port. While it is asserted ``reg_ack`` is
 low. An access that is in progress is abandoned, and the next request after

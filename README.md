@@ -196,18 +196,6 @@ needs one `make signoff` on a commit that carries `t17`'s figures.
 
 Weak points, found by runs and reasoning, that no check fails on:
 
-- A register access acknowledged just before a very short reset of
-  `rst_n` alone can be carried out a second time, against the interface's
-  "Reset", found by reasoning and not run. The core side clears the done
-  level while the engine is in reset, so once the engine leaves reset it
-  starts any access whose request level still reads high in `clk`. The
-  request level falls at the `clk_reg` edge of the acknowledge and reaches
-  the engine two or, if its synchroniser's first flop resolves late, three
-  `clk` edges later; the engine starts at the third edge after the release.
-  Only a pulse of `rst_n` that asserts and releases within the one `clk`
-  period after the acknowledge, with that late resolution, lets the engine
-  see the old request. The bench holds `rst_n` for 2 to 8 cycles.
-
 - The top's ECO rounds have not converged steadily. Up to `r9` each
   round routed every net again, and `r8` needed three rounds, `t12` all
   four. From `r10` the rounds keep the untouched wires, `r11` met every
