@@ -221,3 +221,41 @@ The third top sign-off (``-j 14``, 03:40 to 04:08) gave ``SIGNOFF PASS lamar_sf:
 locked files cannot be found; CI runs it (``.ci/run`` with an empty HOME
 on clean clones: 13 of 13 at 4ccf0bb, 02:17 to 02:30 UTC, and at
 5a1a11e, 03:40 to 03:54 UTC).
+
+Wire length
+-----------
+
+Read afterwards from the top's logs of ``r11`` (its sign-off steps' top
+layout log) and of ``t16``/``t17`` (whose stages up to the tree are
+``t16``'s); nothing was run for it. The difference is there before any
+repair or route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (um)
+     - ``r11``
+     - ``t16``/``t17``
+   * - HPWL at the first legalisation after global placement
+     - 365,629
+     - 407,226
+   * - HPWL at global placement's iteration 260
+     - 418,198
+     - 372,693
+   * - HPWL where global placement stopped
+     - 358,650 (iteration 263)
+     - 400,759 (iteration 262)
+   * - Global route's total
+     - 472,453
+     - 520,384
+   * - Routed, after the last ECO round
+     - 416,067
+     - 462,726
+
+The movable cells of the top's own logic cover 3,993 um2 in ``r11`` and
+4,001 um2 here. Global placement stops on its overflow target while its
+wire length still swings by about 10% from one report to the next, so a
+small change of the netlist, such as 13e2253's, moves where it stops. The
+repairs that follow added about as many buffers in both (1,411 and 1,354
+at placement). What the placement's end does to the spine's column was
+not compared.

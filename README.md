@@ -100,7 +100,8 @@ reads the spine's files) and `record` failed on figures that the change
 moved (routed wire 462,730 um against 416,070, excepted endpoints 636
 against 632; the router reported about 463,000 um in `t16`'s ECO too,
 before 4ccf0bb, so the longer wire came with the new synthesis and
-placement, for a cause not looked into). The slice's sign-off then passed
+placement; the two runs' global placement logs put the difference before
+any repair, see runs/t16.rst, section "Wire length"). The slice's sign-off then passed
 again on the same slice (`SIGNOFF PASS lamar_sf_slice`, 28 checks,
 `record` included). The top's second sign-off, with `--record`, ran while
 the slice's was emptying its folder, so its `levels` check found no
