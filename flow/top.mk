@@ -167,8 +167,17 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/.route.sum
 top-eco: $(TOP_BUILD)/9_eco.odb
 	@grep -hE "^eco(_before|_after[0-9]*)?: " $(TOP_BUILD)/logs/9_eco.log
 
+# One round a session (see the script), up to the round that writes
+# eco.end. A stopped round leaves no 9_eco.odb, so the stage runs again.
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/.eco.sum
-	$(TOP_OPENROAD) flow/scripts/top_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/9_eco.log
+	@rm -f $@ $(TOP_BUILD)/eco.end $(TOP_BUILD)/logs/9_eco.log
+	@set -o pipefail; round=1; while [ ! -f $(TOP_BUILD)/eco.end ]; do \
+		if [ $$round -gt 4 ]; then echo "eco: no round wrote eco.end"; rm -f $@; exit 1; fi; \
+		echo "eco: session for round $$round"; \
+		( export ECO_ROUND=$$round; $(TOP_OPENROAD) flow/scripts/top_eco.tcl ) 2>&1 | tee -a $(TOP_BUILD)/logs/9_eco.log \
+			|| { rm -f $@; exit 1; }; \
+		round=$$((round + 1)); \
+	done
 
 # Flavour swaps for what the ECO leaves over the slew limit, then for hold
 top-vt: $(TOP_BUILD)/9_vt.odb

@@ -8,7 +8,26 @@
 # resized cells, and routes again only the nets whose pins changed or moved.
 source flow/scripts/top_corners.tcl
 
-load_stage 9_route
+# One round a session. The make rule runs the rounds in turn, each in an
+# openroad of its own, until a round writes eco.end. In run r13 the second
+# to fourth rounds, in the session of the first, repaired hold from a view
+# in which the worst endpoint stood at +5.2 ps or better, while the
+# extraction that the same session had read, and a fresh session's
+# report and repair, gave -0.3 ps (u_response's queue flop of slice 2,
+# entry 3, bit 7, SI): three rounds routed again and the miss stayed. In
+# run r10 the later rounds had missed a setup violation in the same way.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set max_rounds 4
+set end_file $build/eco.end
+file delete $end_file
+proc end_rounds {} {
+    close [open $::end_file w]
+}
+proc after_name {round} {
+    return [expr {$round == 1 ? "eco_after" : "eco_after$round"}]
+}
+
+load_stage [expr {$round == 1 ? "9_route" : "9_eco"}]
 set block [ord::get_db_block]
 
 # The rules hold one process corner, so both timing corners read the same
@@ -33,30 +52,52 @@ proc read_extracted {stage name} {
         read_spef -corner $corner $::build/$name.spef
     }
 }
-file delete $build/eco_before.spef
-read_extracted 9_route eco_before
-read_built_constraints
-estimate_parasitics -placement
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/eco_before.spef
-}
-report_corners eco_before
-puts [format "eco_before: %d slew, %d capacitance, %d fanout violations" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
-
-# A route that meets timing and the electrical limits needs no ECO: the
-# stage then copies the routed database.
 proc worst {scene kind} {
     return [sta::worst_slack_scene [sta::find_scene $scene] $kind]
 }
+if {$round == 1} {
+    file delete $build/eco_before.spef
+    read_extracted 9_route eco_before
+    set current_spef $build/eco_before.spef
+} else {
+    set current_spef $build/[after_name [expr {$round - 1}]].spef
+}
+read_built_constraints
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    read_spef -corner $corner $current_spef
+}
+if {$round == 1} {
+    report_corners eco_before
+    puts [format "eco_before: %d slew, %d capacitance, %d fanout violations" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+} else {
+    # From run r10 on, a setup miss of at most 20 ps at SS with hold,
+    # slew and capacitance met ends the rounds: the vt stage's setup
+    # swaps take it without a route. In r10 the second and third rounds'
+    # repair_timing found no setup violation where the extraction gave
+    # -8.6 ps, so further rounds only routed again.
+    if {[sta::time_sta_ui [worst ss max]] >= -20 && [worst ff max] >= 0
+            && [worst ss min] >= 0 && [worst ff min] >= 0 && [sta::max_slew_violation_count] == 0
+            && [sta::max_capacitance_violation_count] == 0} {
+        puts "eco: round $round not needed, the last route's extraction meets the limits"
+        end_rounds
+        exit
+    }
+    puts "eco: round $round for what the last route left"
+}
+
+# A route that meets timing and the electrical limits needs no ECO: the
+# stage then copies the routed database.
 set clean [expr {[worst ss max] >= 0 && [worst ss min] >= 0 && [worst ff max] >= 0 && [worst ff min] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && [sta::max_fanout_violation_count] == 0}]
-if {$clean} {
+if {$round == 1 && $clean} {
     puts "eco: timing and electrical limits met on the routed database, no change"
     file copy -force $build/9_route.odb $build/9_eco.odb
     file copy -force $build/eco_before.spef $build/9_eco.spef
+    end_rounds
     exit
 }
 
@@ -357,185 +398,159 @@ proc route_kept {drc_file log_file} {
 # up to four, until a route's extraction is clean, and from the second
 # round on the hold repair aims 10 ps over the limit (5 ps in the first),
 # since r7's second route moved hold by 7.8 ps against its estimate.
-set max_rounds 4
-set current_spef $build/eco_before.spef
-for {set round 1} {$round <= $max_rounds} {incr round} {
-    if {$round >= 2} {
-        # From run r10 on, a setup miss of at most 20 ps at SS with hold,
-        # slew and capacitance met ends the rounds: the vt stage's setup
-        # swaps take it without a route. In r10 the second and third rounds'
-        # repair_timing found no setup violation where the extraction gave
-        # -8.6 ps, so further rounds only routed again.
-        if {[sta::time_sta_ui [worst ss max]] >= -20 && [worst ff max] >= 0
-                && [worst ss min] >= 0 && [worst ff min] >= 0 && [sta::max_slew_violation_count] == 0
-                && [sta::max_capacitance_violation_count] == 0} {
-            break
-        }
-        puts "eco: round $round for what the last route left"
-        # The round's placement estimates serve the nets that it changes;
-        # every other net keeps the last round's extraction.
-        estimate_parasitics -placement
-        set current_spef $build/$after_name.spef
-        foreach corner {ss ff} {
-            read_spef -corner $corner $current_spef
-        }
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "LOCKED"} {
-                $inst setPlacementStatus PLACED
-            }
-        }
-    }
-    set before_insts {}
-    foreach inst [$block getInsts] {
-        dict set before_insts [$inst getName] [instance_state $inst]
-    }
-    set before_nets {}
-    foreach net [$block getNets] {
-        dict set before_nets [$net getName] [net_terms $net]
-    }
-
-    # Only new and resized cells may move during legalisation.
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-
-    global_route -start_incremental
-    # The SDC holds scan_en and test_mode at 0, and repair_design leaves such
-    # nets alone, so they are freed for it as at placement.
-    foreach port {scan_en test_mode} {
-        unset_case_analysis [get_ports $port]
-    }
-    split_wire_slew_nets 256 16
-    # The sizing leaves the parasitics' state unsettled for the repairs
-    # (EST-0104), so the estimates and the extraction are read again.
-    if {[size_slew_drivers 290] > 0} {
-        estimate_parasitics -placement
-        foreach corner {ss ff} {
-            read_spef -corner $corner $current_spef
-        }
-    }
-    # Placement estimates of the new nets leave out the detours of routing, so
-    # the repair aims 20% under the slew and capacitance limits on the nets
-    # that it changes.
-    repair_design -slew_margin 20 -cap_margin 20
-    foreach port {scan_en test_mode} {
-        set_case_analysis 0 [get_ports $port]
-    }
-    # In run r9 the first round aimed 5 ps over the limit on placement
-    # estimates and its route's extraction gave -10.8 ps at SS, the second
-    # -4.4 ps: the estimates were up to 15.8 ps optimistic on the repaired
-    # paths, so the repair aims 15 ps over.
-    repair_timing -setup -setup_margin 15 -max_passes 2 -max_iterations 100 -verbose
-    # As in the clock tree stage, HB4xp67 may serve for hold.
-    set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin [expr {$round == 1 ? 5 : 10}] -max_buffer_percent 20 -verbose
-    set_dont_use $hold_cells
-
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_insts $name]
-                && [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    # New and resized cells keep one site free on each side. In run t16 the
-    # first round legalised twelve new BUFx6f into about 7 by 20 um of the
-    # spine's column, and the route stuck at 386 markers around them.
-    set moving {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend moving [sta::find_instance [$inst getName]]
-        }
-    }
-    set_placement_padding -left 1 -right 1 -instances $moving
-    legalize
-    set_placement_padding -left 0 -right 0 -instances $moving
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-
-    # Nets whose pins changed, moved or were resized, counted for the log.
-    set changed_insts {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
-            dict set changed_insts $name 1
-        }
-    }
-    set touched_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set name [$net getName]
-        set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_terms $net]}]
-        if {!$touched} {
-            foreach iterm [$net getITerms] {
-                if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-                    set touched 1
-                    break
-                }
-            }
-        }
-        if {$touched} {
-            lappend touched_nets $net
-        }
-    }
-    # Incremental route: only the touched nets lose their wires, and every
-    # other net keeps its wires as the router's starting point. In runs t4,
-    # s12 and r10 the router laid every net again over kept wires (1.4 and
-    # 2.7 million markers in its first pass; r10's session then crashed),
-    # because the stage had extracted in its own session, which orders the
-    # wires again; until r9 every signal wire therefore went and each round
-    # cost a whole route (about 50 minutes in r9). On wires as the router
-    # left them it keeps them: on the routed slice of r10 (run e2) 32,240 of
-    # 32,292 nets came out unchanged with 0 markers, and on a small block
-    # (run e1) an extraction in the session brought the old behaviour back.
-    destroy_wires $touched_nets
-    puts [format "eco: %d instances changed or added, %d nets rerouted, the other nets keep their wires" \
-        [dict size $changed_insts] [llength $touched_nets]]
-    global_route -end_incremental
-
-    check_placement -verbose
-    global_connect
-    check_layout
-
-    set drc_file $report_dir/eco_drc.rpt
-    # Should the route on kept wires still stop or end with markers, the
-    # round falls back to the whole re-lay that every round made up to r9,
-    # and the log says so.
-    set route_log $build/logs/9_eco_route$round.log
-    set failed [catch {route_kept $drc_file $route_log} markers]
-    if {$failed || $markers > 0} {
-        puts "eco: the route on kept wires [expr {$failed ? "stopped: $markers" : "left $markers DRC markers"}]; every signal wire is laid again"
-        set all {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {POWER GROUND}} {
-                lappend all $net
-            }
-        }
-        destroy_wires $all
-        set markers [route_eco $drc_file $route_log]
-    }
-    puts "eco: $markers DRC markers"
-    if {![design_is_routed]} {
-        error "the design has unrouted nets"
-    }
-    check_antennas -report_file $report_dir/eco_antennas.txt
-
-    write_stage 9_eco
-    set after_name [expr {$round == 1 ? "eco_after" : "eco_after$round"}]
-    file delete $build/$after_name.spef
-    read_extracted 9_eco $after_name
-    report_corners $after_name
-    puts [format "$after_name: %d slew, %d capacitance, %d fanout violations" \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-        [sta::max_fanout_violation_count]]
+set before_insts {}
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [instance_state $inst]
 }
+set before_nets {}
+foreach net [$block getNets] {
+    dict set before_nets [$net getName] [net_terms $net]
+}
+
+# Only new and resized cells may move during legalisation.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+# The SDC holds scan_en and test_mode at 0, and repair_design leaves such
+# nets alone, so they are freed for it as at placement.
+foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+}
+split_wire_slew_nets 256 16
+# The sizing leaves the parasitics' state unsettled for the repairs
+# (EST-0104), so the estimates and the extraction are read again.
+if {[size_slew_drivers 290] > 0} {
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $current_spef
+    }
+}
+# Placement estimates of the new nets leave out the detours of routing, so
+# the repair aims 20% under the slew and capacitance limits on the nets
+# that it changes.
+repair_design -slew_margin 20 -cap_margin 20
+foreach port {scan_en test_mode} {
+    set_case_analysis 0 [get_ports $port]
+}
+# In run r9 the first round aimed 5 ps over the limit on placement
+# estimates and its route's extraction gave -10.8 ps at SS, the second
+# -4.4 ps: the estimates were up to 15.8 ps optimistic on the repaired
+# paths, so the repair aims 15 ps over.
+repair_timing -setup -setup_margin 15 -max_passes 2 -max_iterations 100 -verbose
+# As in the clock tree stage, HB4xp67 may serve for hold.
+set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin [expr {$round == 1 ? 5 : 10}] -max_buffer_percent 20 -verbose
+set_dont_use $hold_cells
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_insts $name]
+            && [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+# New and resized cells keep one site free on each side. In run t16 the
+# first round legalised twelve new BUFx6f into about 7 by 20 um of the
+# spine's column, and the route stuck at 386 markers around them.
+set moving {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend moving [sta::find_instance [$inst getName]]
+    }
+}
+set_placement_padding -left 1 -right 1 -instances $moving
+legalize
+set_placement_padding -left 0 -right 0 -instances $moving
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets whose pins changed, moved or were resized, counted for the log.
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [instance_state $inst]} {
+        dict set changed_insts $name 1
+    }
+}
+set touched_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_terms $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        lappend touched_nets $net
+    }
+}
+# Incremental route: only the touched nets lose their wires, and every
+# other net keeps its wires as the router's starting point. In runs t4,
+# s12 and r10 the router laid every net again over kept wires (1.4 and
+# 2.7 million markers in its first pass; r10's session then crashed),
+# because the stage had extracted in its own session, which orders the
+# wires again; until r9 every signal wire therefore went and each round
+# cost a whole route (about 50 minutes in r9). On wires as the router
+# left them it keeps them: on the routed slice of r10 (run e2) 32,240 of
+# 32,292 nets came out unchanged with 0 markers, and on a small block
+# (run e1) an extraction in the session brought the old behaviour back.
+destroy_wires $touched_nets
+puts [format "eco: %d instances changed or added, %d nets rerouted, the other nets keep their wires" \
+    [dict size $changed_insts] [llength $touched_nets]]
+global_route -end_incremental
+
+check_placement -verbose
+global_connect
+check_layout
+
+set drc_file $report_dir/eco_drc.rpt
+# Should the route on kept wires still stop or end with markers, the
+# round falls back to the whole re-lay that every round made up to r9,
+# and the log says so.
+set route_log $build/logs/9_eco_route$round.log
+set failed [catch {route_kept $drc_file $route_log} markers]
+if {$failed || $markers > 0} {
+    puts "eco: the route on kept wires [expr {$failed ? "stopped: $markers" : "left $markers DRC markers"}]; every signal wire is laid again"
+    set all {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend all $net
+        }
+    }
+    destroy_wires $all
+    set markers [route_eco $drc_file $route_log]
+}
+puts "eco: $markers DRC markers"
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+check_antennas -report_file $report_dir/eco_antennas.txt
+
+write_stage 9_eco
+set after_name [after_name $round]
+file delete $build/$after_name.spef
+read_extracted 9_eco $after_name
+report_corners $after_name
+puts [format "$after_name: %d slew, %d capacitance, %d fanout violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 # The vt stage swaps flavours on these wires and reads their extraction.
 file copy -force $build/$after_name.spef $build/9_eco.spef
+if {$round >= $max_rounds} {
+    end_rounds
+}
