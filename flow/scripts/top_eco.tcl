@@ -283,6 +283,68 @@ proc size_slew_drivers {threshold_ps} {
     return $sized
 }
 
+# Hold misses that the repair leaves untouched
+# In run r13 the hold repair of each round listed the scan input
+# u_response...gen_entry[3].value[7] SI at -0.3 ps at FF, reported it mended
+# (its worst endpoint at the end +5.5 ps in the first round, +10.1 ps in
+# the second), yet put no buffer on its path: the route's extraction gave
+# -0.3 ps again, in fresh sessions too. Every input pin that misses hold at
+# FF ahead of the repair, and whose net and driver the repair left as they
+# were, gets one HB4xp67 of its own ahead of it where its setup slack at SS
+# is at least 200 ps: on that pin (trial h2, round 2's database of r13) the
+# cell gave 64.5 ps at FF, hold +70.8 ps, and 139.1 ps at SS. The next
+# round's extraction judges the result.
+proc hold_miss_pins {} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $end endpoint]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend pins [list [get_full_name $pin] [[$iterm getNet] getName] [net_driver [$iterm getNet]]]
+    }
+    return $pins
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+        }
+    }
+    return {}
+}
+proc delay_unrepaired_pins {missed} {
+    set made 0
+    foreach item $missed {
+        lassign $item name net_name driver
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $net_name || [net_driver $net] ne $driver} {
+            continue
+        }
+        set setup [get_property $pin slack_max_rise]
+        set setup_fall [get_property $pin slack_max_fall]
+        if {$setup_fall < $setup} {
+            set setup $setup_fall
+        }
+        if {$setup < 200} {
+            puts [format "eco: hold, %s left by the repair, setup %.1f ps: no delay cell" $name $setup]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name hold_pin -net_name hold_pin_net
+        puts [format "eco: hold, %s left by the repair: one HB4xp67 ahead of it" $name]
+        incr made
+    }
+    puts "eco: hold, $made pins given a delay cell after the repair"
+    return $made
+}
+
 proc destroy_wires {nets} {
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
@@ -444,7 +506,9 @@ repair_timing -setup -setup_margin 15 -max_passes 2 -max_iterations 100 -verbose
 # As in the clock tree stage, HB4xp67 may serve for hold.
 set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
+set hold_missed [hold_miss_pins]
 repair_timing -hold -hold_margin [expr {$round == 1 ? 5 : 10}] -max_buffer_percent 20 -verbose
+delay_unrepaired_pins $hold_missed
 set_dont_use $hold_cells
 
 foreach inst [$block getInsts] {
