@@ -86,8 +86,7 @@ the top's database.
 
 The tables below are written by ``make pin-table`` (``scripts/pin_table.py``)
 from the final databases of both levels. This copy was read from the final
-databases of run r11's slice and run t17's top (runs/t16.rst), which was
-built in r11's work tree. The pins are placed at the floorplan stage on the
+databases of release run r13 (runs/r13.rst). The pins are placed at the floorplan stage on the
 fixed outline. The script
 fails, and leaves the tables as they were, when a database is missing or
 unreadable, when a pin has no shape or lies off the die edge, when a bus has
@@ -468,7 +467,7 @@ then differs by +6.5 and -5.6 ps with derates on both sides (run t13). The
 model's clock-to-output tables are left as written: one table, the slowest
 path without derate, stands for both checks, and the top derates it as a
 cell delay. For hold at a receiver of a slice output the model is
-therefore optimistic, by up to 22.9 ps at SS in the read-back
+therefore optimistic, by up to 22.0 ps at SS in the read-back of r13
 (``scan_out[1]``); flat timing is the check that covers those paths.
 
 The SRAM is the platform's ``fakeram_256x128``. It has only a typical
@@ -479,17 +478,12 @@ tape-out.
 What has not been checked
 -------------------------
 
-Both levels of the current design are signed off: the slice of run r11
-and the top of run t17, which was laid out on that slice after the
-register port's change of 13e2253 (``SIGNOFF PASS`` from the sign-off
-command at each level; runs/r11.rst, runs/t16.rst). The views read back
-within their bounds, and flat timing across both levels is met at SS and
-FF in both modes. Neither is a release run: their steps were not one
-``make signoff``, and the top's recorded figures come from t17 itself.
-The last release run is r8 (release 1.1, commit d58708b), which predates
-the clock structure and the register port's changes described here. The README and the pending list give
-every open item with its figure, and these are the ones that matter to
-integration:
+Both levels are signed off in release 1.2, by release run r13
+(``SIGNOFF PASS`` from the sign-off command at each level; runs/r13.rst).
+The views read back within their bounds, and flat timing across both
+levels is met at SS and FF in both modes. The README and the pending list
+give every open item with its figure, and these are the ones that matter
+to integration:
 
 - The SRAM model is typical only. Every timing figure that passes through
   an SRAM is an estimate, at every corner, and so is the SRAMs' power.
@@ -497,19 +491,19 @@ integration:
 - The slice's Liberty carries derated setup and hold values (see above),
   but its clock-to-output tables are the slowest path without derate and
   stand for both checks; for hold at a receiver of a slice output it is
-  optimistic by up to 22.9 ps at SS against the extracted netlist. In t17
-  every such path across a slice boundary has 88.5 ps of hold or more at
+  optimistic by up to 22.0 ps at SS against the extracted netlist (read-back
+  of r13). In r13
+  every such path across a slice boundary has 92.3 ps of hold or more at
   FF in flat timing.
-- The thinnest margins are hold at FF: +3.9 ps in the slice (an input
-  into a probe-queue flop) and +8.5 ps at the top in sign-off; +5.1 ps in
-  flat timing, into an SRAM of ``u_slice0``.
+- The thinnest margins are hold at FF: +3.3 ps in the slice (an input
+  into an update-queue word flop) and +5.5 ps at the top in sign-off;
+  +4.2 ps in flat timing, into an SRAM of ``u_slice2``.
 
 Figures and their runs
 ----------------------
 
-The slice's figures are from run r11 (runs/r11.rst; the inputs of commit
-11ce836), the top's and flat timing's from run t17 (runs/t16.rst; the
-inputs of commit 4ccf0bb), as each row names.
+Every figure is from release run r13 (runs/r13.rst; the inputs of commit
+ac6e989).
 
 .. list-table::
    :header-rows: 1
@@ -518,71 +512,71 @@ inputs of commit 4ccf0bb), as each row names.
      - Value
      - Run
    * - slice setup at SS
-     - +45.8 ps; sign-off's slack check passes at every corner
-     - r11
+     - +31.5 ps; sign-off's slack check passes at every corner
+     - r13
    * - slice hold
-     - +23.4 ps at SS, +3.9 ps at FF
-     - r11
+     - +25.4 ps at SS, +3.3 ps at FF in sign-off
+     - r13
    * - slice markers, shorts, DRC
      - 0 router markers; routing, lvs and drc pass
-     - r11
+     - r13
    * - slice slew
-     - no pin over 320 ps at any corner (worst 299.9 ps at SS)
-     - r11
+     - no pin over 320 ps at any corner (worst 303.3 ps at SS)
+     - r13
    * - slice hold chains
      - 1,986 SLVT ``BUFx2`` cells at 130 inputs
-     - r11
+     - r13
    * - slice clock insertion at its registers
-     - mean 202.4 ps (180.4 to 223.4) at SS, mean 143.3 ps (132.1 to
-       155.5) at FF, against the plan's 150 ps
-     - r11
+     - mean 199.7 ps (176.2 to 221.3) at SS, mean 141.4 ps (128.8 to
+       154.4) at FF, against the plan's 150 ps
+     - r13
    * - slice clock slew
-     - 56.1 ps at TT in sign-off (limit 60 ps)
-     - r11
+     - 48.4 ps at TT in sign-off (limit 60 ps)
+     - r13
    * - top setup at SS
-     - +13.7 ps in sign-off, +13.0 ps in the final stage; sign-off's slack
+     - +10.0 ps in sign-off, +10.5 ps in the final stage; sign-off's slack
        check passes at every corner
-     - t17
+     - r13
    * - top hold
-     - +34.5 ps at SS in the final stage, +8.5 ps at FF in sign-off
-     - t17
+     - +32.7 ps at SS in the final stage, +5.5 ps at FF in sign-off
+     - r13
    * - top markers and slew
-     - 0 markers; no pin over the slew limit (worst 254.4 ps at SS)
-     - t17
+     - 0 markers; no pin over the slew limit (worst 255.7 ps at SS)
+     - r13
    * - socket port registers, clock insertion
-     - mean 337.8 ps (330.6 to 340.2) at SS, mean 248.4 ps (243.7 to
-       250.8) at FF; 28.6 and 17.4 ps before the spine's mean, within the
-       window of the clocks check (port skew 37.7 ps against 55.6 ps)
-     - t17
+     - mean 335.6 ps (328.5 to 338.2) at SS, mean 246.7 ps (242.0 to
+       248.8) at FF; 30.4 and 18.8 ps before the spine's mean, within the
+       window of the clocks check (port skew 38.9 ps against 55.6 ps)
+     - r13
    * - spine registers, clock insertion
-     - mean 366.4 ps (328.7 to 379.6) at SS, mean 265.8 ps (241.8 to
-       276.6) at FF
-     - t17
+     - mean 366.0 ps (327.2 to 377.5) at SS, mean 265.5 ps (241.8 to
+       274.5) at FF
+     - r13
    * - slice registers after the spine's, by the latest register
-     - latest register 129.0 to 136.0 ps at SS, 96.6 to 102.7 ps at FF;
-       the slices' means 107.9 to 114.9 ps at SS and 84.3 to 90.4 ps at FF
+     - latest register 130.6 to 131.4 ps at SS, 98.8 to 99.5 ps at FF;
+       the slices' means 109.0 to 109.7 ps at SS and 85.8 to 86.5 ps at FF
        after the spine's, inside the budgets' window of 60 to 150 ps at SS
        and at most 110 ps at FF (plan, "Budgets set again from flat
        timing"); the 55 ps landing target is missed
-     - t17 (flat timing)
+     - r13 (flat timing)
    * - paths across the slice boundary
      - flat, all eight places, extracted parasitics of both levels: met at
-       SS and FF in both modes; closest setup 122.7 ps at SS
-       (``clu1_upd_valid`` into ``u_slice1``), closest hold 16.4 ps at FF
-       (``clu4_upd_data[38]`` into ``u_slice4``)
-     - t17 (flat timing)
+       SS and FF in both modes; closest setup 115.3 ps at SS
+       (``clu7_upd_valid`` into ``u_slice7``), closest hold 15.0 ps at FF
+       (``scan_in[17]`` into ``u_slice1``)
+     - r13 (flat timing)
    * - static drop
-     - slice 0.353% on VDD and 0.329% on VSS against 1% (r11); top 1.681%
-       on VDD and 1.466% on VSS against 2% (t17)
-     - r11, t17
+     - slice 0.335% on VDD and 0.332% on VSS against 1%; top 1.681% on
+       VDD and 1.466% on VSS against 2%
+     - r13
    * - power with the workload's activity
      - 235.0 mW for the block in the top's sign-off, each slice counted at
        the 28.15 mW of its own run
-     - t17
+     - r13
 
 The clock arrival at each slice's clock pin and at the slice's latest
 register (the pin's arrival plus the latest register in the slice's view),
-taken from the final stage's clock report of t17. The offset is from the
+taken from the final stage's clock report of r13. The offset is from the
 mean arrival at the spine's registers.
 
 .. list-table::
@@ -596,35 +590,36 @@ mean arrival at the spine's registers.
      - The same at FF
    * - 0, 1
      - 0
-     - 273.7, 273.6 ps
-     - 208.0, 207.9 ps
-     - 132.5, 132.4 ps
-     - 99.3, 99.2 ps
+     - 276.9, 276.8 ps
+     - 211.4, 211.4 ps
+     - 134.6, 134.6 ps
+     - 102.4, 102.3 ps
    * - 2, 3
      - 1
-     - 275.7, 275.4 ps
-     - 209.5, 209.3 ps
-     - 134.5, 134.2 ps
-     - 100.9, 100.6 ps
+     - 276.6, 276.4 ps
+     - 211.1, 210.9 ps
+     - 134.3, 134.1 ps
+     - 102.0, 101.8 ps
    * - 4, 5
      - 2
-     - 280.4, 280.1 ps
-     - 213.7, 213.5 ps
-     - 139.2, 138.9 ps
-     - 105.0, 104.8 ps
+     - 276.6, 276.6 ps
+     - 210.9, 210.9 ps
+     - 134.4, 134.4 ps
+     - 101.9, 101.9 ps
    * - 6, 7
      - 3
-     - 279.4, 279.4 ps
-     - 213.0, 213.0 ps
-     - 138.2, 138.2 ps
-     - 104.3, 104.3 ps
+     - 276.3, 276.4 ps
+     - 210.8, 210.9 ps
+     - 134.1, 134.2 ps
+     - 101.7, 101.9 ps
 
 The final stage's offsets come from the slice's view, flat timing's from
 the slice's own extracted registers, so the two differ by a few
 picoseconds.
 
-The worst slack of the functional paths that cross each slice's boundary,
-from the flat timing of t17 (extracted parasitics of both levels):
+The worst slack of the paths that cross each slice's boundary in the
+functional mode, from the flat timing of r13 (extracted parasitics of both
+levels):
 
 .. list-table::
    :header-rows: 1
@@ -635,22 +630,22 @@ from the flat timing of t17 (extracted parasitics of both levels):
      - Hold into it at FF
      - Hold out of it at FF
    * - 0, 1
-     - +123.1, +122.7 ps
-     - +186.6, +187.7 ps
-     - +19.9, +19.2 ps
-     - +92.2, +121.2 ps
+     - +116.3, +115.9 ps
+     - +166.1, +167.2 ps
+     - +15.5, +15.0 ps
+     - +99.9, +124.4 ps
    * - 2, 3
-     - +125.1, +124.6 ps
-     - +185.2, +185.8 ps
-     - +20.9, +21.3 ps
-     - +88.5, +101.5 ps
+     - +116.4, +115.9 ps
+     - +166.8, +167.3 ps
+     - +18.6, +19.0 ps
+     - +92.3, +105.2 ps
    * - 4, 5
-     - +129.7, +128.9 ps
-     - +179.7, +180.5 ps
-     - +16.4, +16.7 ps
-     - +103.6, +112.3 ps
+     - +116.3, +115.8 ps
+     - +166.6, +167.1 ps
+     - +16.2, +17.1 ps
+     - +100.4, +107.5 ps
    * - 6, 7
-     - +128.5, +128.1 ps
-     - +181.1, +178.3 ps
-     - +17.6, +17.5 ps
-     - +122.1, +133.4 ps
+     - +115.6, +115.3 ps
+     - +167.4, +168.1 ps
+     - +19.3, +19.2 ps
+     - +120.3, +130.8 ps

@@ -686,3 +686,12 @@ after detailed routing the figures are on extracted parasitics.
      - 0 markers (route and both ECO rounds)
      - 0 slew pins after the route; ECO 17 then 52 instances on kept wires; first sign-off failed ``levels`` (slice report older than the RTL change) and ``record`` (wire 462,730 um against 416,070); flat timing met at SS and FF in both modes, landing 129.0 to 136.0 ps at SS
      - `t16 <t16.rst>`_
+   * - ``r13``
+     - both levels, ``make signoff`` in three passes: 6419202, then 762245b and ac6e989 from the top's ECO; 8 threads
+     - release 1.2: both levels signed off, 13 of 13 steps, ``make`` exit 0
+     - +31.5 slice, +10.0 top (sign-off)
+     - 0.0
+     - +3.3 slice, +5.5 top (FF, sign-off)
+     - 0 markers (both levels, route and ECO)
+     - slice parted from ``r11`` at global route's repair and gave ``r9``'s figures; the top's ECO left hold at -0.3 ps on one scan input in every round, in one session (pass 1) and in sessions of their own (pass 2), mended by a delay cell in pass 3 (trials ``h1``, ``h2``); flat timing met, landing 130.6 to 131.4 ps at SS
+     - `r13 <r13.rst>`_

@@ -10,9 +10,31 @@ built in ASAP7 for 900 MHz.
 
 <img src="doc/images/lamar_sf_routed.png" width="300" alt="Routed top: eight slices in two columns with the spine between them">
 
-The routed top of run `t17` (399 x 485 um): eight slices beside the
+The routed top of release run `r13` (399 x 485 um): eight slices beside the
 spine, the west column as drawn and the east column mirrored, with the
 spine's routing on M2 to M7 and the supply mesh hidden.
+
+## Release 1.2
+
+Release 1.2 is the commit that adds this section, on ac6e989, which
+release run `r13` built ([runs/r13.rst](runs/r13.rst)): `make signoff` on
+a clean clone of main into an empty `build/`, at pinned thread counts,
+2026-12-25 04:53 to 08:47 UTC, in three passes in one work tree, each a
+whole `make signoff`. The first, at 6419202, built everything; its top's
+ECO left one scan input at -0.3 ps of hold at FF in every round, so it was
+stopped in the top's vt stage. Commits 762245b (one ECO round a session)
+and ac6e989 (a delay cell on each hold miss that the repair leaves
+untouched) followed, and the third pass, at ac6e989, built the top again
+from its ECO stage and ran every later step; no input of an earlier stage
+changed after the first pass. `make` exited 0. The tool's verdicts:
+`SIGNOFF PASS lamar_sf_slice` (28 checks pass, `record` included) and
+`SIGNOFF PASS lamar_sf` (29 checks pass, `levels` and `record` among
+them): both levels are signed off. Flat timing across both levels is met
+at SS and FF in both modes in all eight placements, and every one of the
+project's own checks passes (13 of 13 steps). The commits after ac6e989
+change only documents, the pictures and the pin table's header.
+
+What changed since release 1.1 is in the next section but one.
 
 ## Release 1.1
 
@@ -45,10 +67,9 @@ off both levels but failed the views' read-back):
   the reason earlier flat timing had a margin the plan could not explain
   (run `t13`, [runs/t13.rst](runs/t13.rst)).
 
-## Main after release 1.1: runs `r11` and `t17` (not a release)
+## From release 1.1 to release 1.2: runs `r11`, `t17` and `r13`
 
-Release 1.1 stays the signed-off release, since no single `make signoff`
-has run on a later commit. Main carries three changes since then:
+Release 1.2 carries these changes since release 1.1:
 
 - the clock structure of release 1.2 from c98da51 (plan, section
   "Clocks"): the slice's clock pin at the strip's height with no port
@@ -69,7 +90,12 @@ has run on a later commit. Main carries three changes since then:
   acknowledged after the third edge (5c073d7, then 13e2253, which clears
   the done level and its `clk_reg` synchroniser in place of 5c073d7's
   flag); the bench's `reset_reg` run failed with 19 errors without the
-  first and with 4, on a slice register read, without the second.
+  first and with 4, on a slice register read, without the second;
+- one top ECO round a session (762245b) and a delay cell on each hold
+  miss that the repair leaves untouched (ac6e989), after `r13`'s first
+  pass (runs/r13.rst);
+- the interface's "Reset" states that `rst_n` is held asserted for at
+  least one cycle of `clk` (6419202).
 
 Run `r11` ([runs/r11.rst](runs/r11.rst)) laid out both levels with the
 changes up to 11ce836 and signed off each: `SIGNOFF PASS lamar_sf_slice` (28 checks,
@@ -110,57 +136,57 @@ slices. The third, with `--record` again, gave `SIGNOFF PASS lamar_sf`
 (28 checks, `levels` among them; `record` wrote the figures in
 runs/signoff.csv). Flat timing is met at SS and FF in both modes, and
 every one of the project's own checks passes on `t17`'s top, the netlist
-bench with the new `reset_reg` run among them. A release still needs one
-`make signoff` on a commit that carries these figures: a run of 37c4d31
-(`r12`) was stopped when `t16`'s ECO stuck, after its slice had come out
-with a DEF equal to `r11`'s.
+bench with the new `reset_reg` run among them. A run of 37c4d31 (`r12`)
+was stopped when `t16`'s ECO stuck, after its slice had come out with a
+DEF equal to `r11`'s. Release run `r13` then built both levels (section
+"Release 1.2"); its slice parted from `r11`'s at the global route's repair
+and gave `r9`'s figures.
 
-| Figure | Release 1.1 (`r8`) | `r11` | Main (`r11`'s slice, `t17`'s top) |
-|---|---|---|---|
-| Slices' latest registers after the spine's mean, SS (flat timing) | 187.4 to 214.5 ps | 121.7 to 131.9 ps | 129.0 to 136.0 ps |
-| The same at FF | 97.7 to 157.0 ps | 88.2 to 97.0 ps | 96.6 to 102.7 ps |
-| Closest boundary setup at SS, hold at FF (flat) | 48.7 ps, 10.2 ps | 115.3 ps, 21.1 ps | 122.7 ps, 16.4 ps |
-| Top setup at SS, hold at FF (sign-off) | +9.9 ps, +7.7 ps | +12.4 ps, +5.0 ps | +13.7 ps, +8.5 ps |
-| Top ECO rounds | 3 | 1 | 2 |
-| Top routed wire | not read | 416,070 um | 462,730 um |
-| Spine registers at SS: mean, latest | not read | 366.3 ps, 418.8 ps | 366.4 ps, 379.6 ps |
-| Hold-chain cells a slice | 2,617 | 1,986 | 1,986 |
-| Slice cells (without taps and fill) | 32,476 | 31,697 | 31,697 |
-| Slice clock insertion, mean at SS | 230.4 ps | 202.4 ps | 202.4 ps |
-| Slice setup at SS, hold at FF (sign-off) | +3.3 ps, +0.2 ps | +45.8 ps, +3.9 ps | +45.8 ps, +3.9 ps |
-| Socket port registers, mean insertion at SS; port skew | 301.2 ps; 44.0 ps | 336.4 ps; 37.1 ps | 337.8 ps; 37.7 ps |
-| SLVT share, all levels | 18.5% | 17.2% | 17.3% |
-| Power with the workload (top, each slice at its own run's figure) | 235.0 mW | 235.1 mW | 235.0 mW |
+| Figure | Release 1.1 (`r8`) | `r11` | `r11`'s slice, `t17`'s top | Release 1.2 (`r13`) |
+|---|---|---|---|---|
+| Slices' latest registers after the spine's mean, SS (flat timing) | 187.4 to 214.5 ps | 121.7 to 131.9 ps | 129.0 to 136.0 ps | 130.6 to 131.4 ps |
+| The same at FF | 97.7 to 157.0 ps | 88.2 to 97.0 ps | 96.6 to 102.7 ps | 98.8 to 99.5 ps |
+| Closest boundary setup at SS, hold at FF (flat) | 48.7 ps, 10.2 ps | 115.3 ps, 21.1 ps | 122.7 ps, 16.4 ps | 115.3 ps, 15.0 ps |
+| Top setup at SS, hold at FF (sign-off) | +9.9 ps, +7.7 ps | +12.4 ps, +5.0 ps | +13.7 ps, +8.5 ps | +10.0 ps, +5.5 ps |
+| Top ECO rounds | 3 | 1 | 2 | 1 (third pass) |
+| Top routed wire | not read | 416,070 um | 462,730 um | 462,620 um |
+| Spine registers at SS: mean, latest | not read | 366.3 ps, 418.8 ps | 366.4 ps, 379.6 ps | 366.0 ps, 377.5 ps |
+| Hold-chain cells a slice | 2,617 | 1,986 | 1,986 | 1,986 |
+| Slice cells (without taps and fill) | 32,476 | 31,697 | 31,697 | 31,812 |
+| Slice clock insertion, mean at SS | 230.4 ps | 202.4 ps | 202.4 ps | 199.7 ps |
+| Slice setup at SS, hold at FF (sign-off) | +3.3 ps, +0.2 ps | +45.8 ps, +3.9 ps | +45.8 ps, +3.9 ps | +31.5 ps, +3.3 ps |
+| Socket port registers, mean insertion at SS; port skew | 301.2 ps; 44.0 ps | 336.4 ps; 37.1 ps | 337.8 ps; 37.7 ps | 335.6 ps; 38.9 ps |
+| SLVT share, all levels | 18.5% | 17.2% | 17.3% | 17.3% |
+| Power with the workload (top, each slice at its own run's figure) | 235.0 mW | 235.1 mW | 235.0 mW | 235.0 mW |
 
 The landing target of 55 ps and the chain target of at most 300 cells a
 slice are missed; signoff/pending gives each with its cause and attempts.
 
 ## Targets
 
-The figures below come from the slice of run `r11` and the top of run
-`t17`, which laid out the current main (section above), as each row
-names.
+The figures below come from release run `r13`
+([runs/r13.rst](runs/r13.rst)), as each row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +45.8 ps at SS; sign-off's slack check passes | `r11` |
-| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +13.7 ps at SS in sign-off (+13.0 ps in the final stage); sign-off's slack check passes | `t17` |
-| Hold at SS and FF | no violation | slice +3.9 ps at FF (`spn_prb_data[19]` into a probe-queue flop), top +8.5 ps at FF (a scan path between two response-queue flops); sign-off's slack check passes at both levels | `r11`, `t17` |
-| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO; routing, drc (258 rules) and lvs pass (`r11`). Top: 0 markers after the route and after each of the ECO's two rounds; routing, drc (258 rules) and lvs pass (`t17`) | `r11`, `t17` |
-| Clock slew | 60 ps at TT | slice 56.1 ps, top 42.6 ps; the clocks check passes at both levels | `r11`, `t17` |
-| Clock insertion at the socket port registers | at most 350 ps, within the port window | 337.8 ps mean, 340.2 ps max at SS; port skew 37.7 ps against 55.6 ps; the clocks check passes | `t17` |
-| Slew | 320 ps | no pin over at either level (worst 299.9 ps in the slice, 254.4 ps at the top, at SS); the electrical check passes at both | `r11`, `t17` |
-| Static IR drop | 1% in the slice, 2% at the top | slice 0.353% on VDD and 0.329% on VSS (`r11`); top 1.681% on VDD and 1.466% on VSS, each slice counted at the power of its own run (`t17`) | `r11`, `t17` |
-| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +13.7 ps at SS (inside the top), hold +5.1 ps at FF (inside `u_slice0`, into an SRAM); closest boundary setup 122.7 ps at SS (`clu1_upd_valid` into `u_slice1`), hold 16.4 ps at FF (`clu4_upd_data[38]` into `u_slice4`) | `t17` |
-| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `t17` steps |
-| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `t17` steps |
+| Core clock, slice | 1111 ps at SS, 5% OCV | met at every corner: +31.5 ps at SS; sign-off's slack check passes | `r13` |
+| Core clock, top | 1111 ps at SS, 5% OCV | met at every corner: +10.0 ps at SS in sign-off (+10.5 ps in the final stage); sign-off's slack check passes | `r13` |
+| Hold at SS and FF | no violation | slice +3.3 ps at FF (`clu_upd_data[42]` into an update-queue word flop), top +5.5 ps at FF (a scan path between two response-queue flops); sign-off's slack check passes at both levels | `r13` |
+| Routing and DRC | no marker | slice: 0 router markers after the route and after the ECO; top: 0 markers after the route and after the ECO's round; routing, drc (258 rules) and lvs pass at both levels | `r13` |
+| Clock slew | 60 ps at TT | slice 48.4 ps, top 40.4 ps; the clocks check passes at both levels | `r13` |
+| Clock insertion at the socket port registers | at most 350 ps, within the port window | 335.6 ps mean, 338.2 ps max at SS; port skew 38.9 ps against 55.6 ps; the clocks check passes | `r13` |
+| Slew | 320 ps | no pin over at either level (worst 303.3 ps in the slice, 255.7 ps at the top, at SS); the electrical check passes at both | `r13` |
+| Static IR drop | 1% in the slice, 2% at the top | slice 0.335% on VDD and 0.332% on VSS; top 1.681% on VDD and 1.466% on VSS, each slice counted at the power of its own run | `r13` |
+| Flat timing, SS and FF, both modes | no violation | met at both corners in both modes, all eight placements, extracted parasitics of both levels: setup +10.0 ps at SS (inside the top), hold +4.2 ps at FF (inside `u_slice2`, into an SRAM); closest boundary setup 115.3 ps at SS (`clu7_upd_valid` into `u_slice7`), hold 15.0 ps at FF (`scan_in[17]` into `u_slice1`) | `r13` |
+| Miss latency | at most 14 cycles | 11 cycles on RTL and on the final netlists | `b2`, `r13` steps |
+| Socket probes | one per cycle | 100 per 100 cycles, RTL and netlists | `b2`, `r13` steps |
 | Updates to one set | one per cycle | 100 per 100 cycles | `b2` |
 | Updates to different sets | one per cycle | 80 per 100 cycles, **not met** | `b2` |
-| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,885 um2 | `r8`, unchanged in `r11` and `t17` |
-| Starting utilization, slice | 54% | 54.39% of the fixed core after placement | `r11` |
-| Channels between partitions | at most 10 um | 7.02 um | `r8`; the floorplan check passes in `r11` and `t17` |
-| SLVT share | at most 35% of cells | slice 17.5%, top 15.1%, all levels 17.3% | `r11`, `t17` |
-| Power with the workload's activity | (no limit) | slice 28.15 mW, top 235.0 mW with each slice at its own run's figure | `r11`, `t17` |
+| Outline | slice at most 19,400 um2, top at most 194,000 um2 | 170.208 x 113.94 um = 19,393.5 um2; 399.384 x 485.46 um = 193,885 um2 | `r8`, unchanged in `r13` |
+| Starting utilization, slice | 54% | 54.39% of the fixed core after placement | `r11`; `r13`'s placement is equal |
+| Channels between partitions | at most 10 um | 7.02 um | `r8`; the floorplan check passes in `r13` |
+| SLVT share | at most 35% of cells | slice 17.5%, top 15.1%, all levels 17.3% | `r13` |
+| Power with the workload's activity | (no limit) | slice 28.15 mW, top 235.0 mW with each slice at its own run's figure | `r13` |
 
 Updates to different sets settle at four in five cycles because each one
 needs five accesses of four single-port SRAMs. The plan (section
@@ -177,75 +203,80 @@ changes for the bench's `reset_reg` run), the testbench with
 its reference model (coverage and the mutants pass in both sign-off runs),
 the constraints for both modes, the flow of both levels from RTL to GDS
 with scan, clock trees, routing, ECO stages and threshold-voltage stages,
-the hand-off views with their read-back, and one `make signoff` from a
-clean checkout in which every step passed (`r8`): both levels' sign-off
-whole, flat timing at both corners in both modes, and every project check
-listed under "Building and testing". For the current main, `r11`'s
-slice was signed off again after 13e2253 (`SIGNOFF PASS lamar_sf_slice`)
-and `t17`'s top was signed off (`SIGNOFF PASS lamar_sf`, with
-`--record`), in steps that were not one `make signoff` (runs/t16.rst).
+the hand-off views with their read-back, and release run `r13` of release
+1.2, a `make signoff` from a clean checkout in three passes (section
+"Release 1.2") in which every step passed: both levels' sign-off whole,
+flat timing at both corners in both modes, and every project check listed
+under "Building and testing".
 
 Open, each in [signoff/pending](signoff/pending) with its figure and
 cause: the slice's clock insertion (230.4 ps at SS in `r5` to `r8`,
-202.4 ps in `r11`) against the plan's 150 ps, with its 1,986 hold-chain
+199.7 ps in `r13`) against the plan's 150 ps, with its 1,986 hold-chain
 cells against release 1.2's target of 300 a slice; the slices' landing
-against the spine's mean (129.0 to 136.0 ps at SS in `t17`) against
-release 1.2's target of 55 ps, which `make landing-check` checks outside
-`make signoff`; and the different-set update rate (80 per 100). None is
-judged by the sign-off command. A release of the current main is open: it
-needs one `make signoff` on a commit that carries `t17`'s figures.
+against the spine's mean (latest registers 130.6 to 131.4 ps at SS in
+`r13`) against release 1.2's target of 55 ps, which `make landing-check`
+checks outside `make signoff` (it fails on `r13`); and the different-set
+update rate (80 per 100). None is judged by the sign-off command, so
+release 1.2 is signed off with these three targets missed.
 
 Weak points, found by runs and reasoning, that no check fails on:
 
 - The top's ECO rounds have not converged steadily. Up to `r9` each
   round routed every net again, and `r8` needed three rounds, `t12` all
   four. From `r10` the rounds keep the untouched wires, `r11` met every
-  limit in one round and `t17` in two. In `t16` the route of an ECO that
+  limit in one round, `t17` in two, and `r13`'s third pass in one. In `t16` the route of an ECO that
   put 44 buffers and 27 resizes into the spine's column stuck at 354 to
   398 markers whether it kept the other wires or laid all again (trials X1
   to X3): the column has little routing room to spare, and `t17` avoided
   the need by a harder slew repair before the detailed route, not by a
-  route that can absorb such an ECO. In `t17`'s first round the hold
-  repair reported a scan input mended (-6.0 ps by its parasitics) that
-  the extraction after the route still gave at -6.6 ps; the second round
-  mended it. In `r10` the repair of the second and
-  later rounds did not see a setup miss that the extraction showed
-  (-8.6 ps), while a fresh session's repair on the same files found it
-  (8 endpoints), for a cause that is not known (run `e3` ruled out the
-  placement estimate made ahead of the SPEF). The vt stage's setup swaps
-  are meant to take such a miss; in `r11` there was none for them.
+  route that can absorb such an ECO. The repair's own view is not to be
+  trusted: in `t17`'s first round it reported a scan input mended
+  (-6.0 ps by its parasitics) that the extraction after the route still
+  gave at -6.6 ps; in `r10` the second and later rounds did not see a
+  setup miss that the extraction showed (-8.6 ps), while a fresh
+  session's repair found it; and in `r13` the hold repair of every round
+  reported a scan input at -0.3 ps mended without putting a buffer on its
+  path, whether the rounds shared a session or not. From 762245b each
+  round runs in a session of its own, and from ac6e989 a pin that misses
+  hold ahead of the repair and that the repair leaves untouched gets a
+  delay cell of its own; the cause inside the repair was not traced, and
+  every round is still judged only by its route's extraction.
 - The top's clock tree as extracted differs from its estimate at the tree
   stage. In `r11` the cluster gate synchronisers came 35 ps earlier than
   estimated and were mended by flavour swaps in the vt stage (ten buffers
   in `t17`), and one band driver's net took 68 ps to its leaves, so about
   350 spine registers were clocked 35 to 52 ps after the mean (366.3 ps at
-  SS). In `t17` the spine's latest register is 13.2 ps after the mean;
-  no check limits this, and no change aimed at it.
+  SS). In `t17` the spine's latest register is 13.2 ps after the mean,
+  in `r13` 11.5 ps; no check limits this, and no change aimed at it.
 - The slice's layout does not repeat on every machine. `r9` and `r10`
   gave equal figures, but `r11`, with the same inputs and thread count,
   parted from them at the detailed route (setup before the ECO 18.1 ps
-  against 19.0 ps). The figures stayed within the record check's 2%. On
-  one machine it repeated: `r12`'s slice gave a DEF equal to `r11`'s,
-  though the database files differ in bytes from the global route stage
-  on.
+  against 19.0 ps). The figures stayed within the record check's 2%.
+  `r12`'s slice gave a DEF equal to `r11`'s, though the database files
+  differ in bytes from the global route stage on; `r13`, in the same build
+  cache some hours later, parted from `r11` at the global route's repair
+  (31,586 cells against 31,477) and came out with `r9`'s figures (setup
+  +31.5 ps against +45.8 ps at SS), within the record check's bounds. Which
+  of the two layouts a run gives is not known in advance.
 - The views' clock-to-output tables hold the slowest path without derate
   for both checks, so for hold at a receiver of a slice output the model
-  is optimistic by up to 22.9 ps at SS (read-back, for the record); flat
-  timing covers those paths (boundary hold out of the slices 88.5 ps or
-  more at FF in `t17`).
-- Thin margins: hold at FF, +3.9 ps in the slice (an input into a
-  probe-queue flop) and +8.5 ps at the top in sign-off, +5.1 ps in flat
-  timing (into an SRAM of `u_slice0`).
+  is optimistic by up to 22.0 ps at SS (read-back of `r13`, for the record); flat
+  timing covers those paths (boundary hold out of the slices 92.3 ps or
+  more at FF in `r13`).
+- Thin margins: hold at FF, +3.3 ps in the slice (`clu_upd_data[42]`
+  into an update-queue word flop) and +5.5 ps at the top in sign-off,
+  +4.2 ps in flat timing (into an SRAM of `u_slice2`); setup at SS,
+  +10.0 ps at the top.
 
 ## The slice
 
 <img src="doc/images/lamar_sf_slice_routed.png" width="420" alt="Routed slice: four SRAMs on the south edge, the two half datapaths between them, the strip of logic above">
 
-The routed slice on its fixed outline (run `r11`, 170 x 114 um): SRAMs on
+The routed slice on its fixed outline (run `r13`, 170 x 114 um): SRAMs on
 the south edge, each half of the datapath in the channel of its SRAM pair,
 and the strip above them, where every east-west wire crosses. The pictures
 are drawn by `flow/scripts/layout_image.tcl` (`make pictures` on a build
-folder), these two from the final databases of `r11`.
+folder), these two from the databases of `r13`.
 
 ## Layout of the repository
 
@@ -318,5 +349,5 @@ builds in clones at different paths gave equal databases through the
 clock tree stage (`d2`), and a second build of `r11`'s top on the same
 slice gave equal databases through the final stage and an equal GDS (run
 `d3`, [runs/r11.rst](runs/r11.rst)). On one machine no step is known not
-to repeat; across machines the slice's detailed route did not (`r11`, see
-the weak points).
+to repeat but the slice's route and its repairs: `r12` repeated `r11`'s
+slice, and `r13` parted from it (see the weak points).
