@@ -73,7 +73,9 @@ Results of pass 3
      - 
 
 ``lock`` was N/A, because the clone lies where the locked files cannot be
-found; CI runs it. ``record`` compared the top's figures with the rows
+found; CI runs it (``.ci/run`` with an empty HOME on clean clones: 13 of
+13 at 6419202, 04:54 to 05:05 UTC, and at 0f4dcf2, which records this
+run, 08:51 to 09:03 UTC). ``record`` compared the top's figures with the rows
 that ``t17`` wrote and the slice's with ``r11``'s, and passed both
 (19 and 18 items); runs/signoff.csv was not written again.
 

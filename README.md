@@ -311,9 +311,9 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on each level, the
 project's own checks (floorplan and scan targets, scan shift through every
 chain of the slice, the four-state reset simulation), and each of those own
-checks once on a bad input, where it must fail. It took 753 s (12.6
-minutes) on a clean clone of commit 4ccf0bb with an empty HOME, beside the
-top's layout of `t17`.
+checks once on a bad input, where it must fail. It took 681 s (11.4
+minutes) on a clean clone of commit 0f4dcf2 with an empty HOME, with the
+machine otherwise idle (2026-12-25, 08:51 to 09:03 UTC; 13 of 13 steps).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 at 8 threads), builds the hand-off views (`make views`), runs `signoff
